@@ -1,7 +1,10 @@
 # Stages after placement, included by the top-level Makefile after flow/flow.mk, whose stamp and stage
 # macros they use. The clock tree stage is the one that flow.mk defines, and it runs flow/cts.tcl.
 
-BACKEND_THREADS ?= 6
+# Threads of the stages from the clock tree on, pinned by level, since a run repeats exactly only at a
+# fixed thread count.
+opl_slice_THREADS ?= 6
+opl_top_THREADS ?= 8
 KLAYOUT ?= klayout
 asap7_dir := $(FLOW_HOME)/platforms/asap7
 
@@ -29,7 +32,7 @@ opl_top_STREAM_GDS := $(backend_gds) $(FLOW_BUILD)/opl_slice/6_final.gds
 define backend_level
 # Threads are pinned for every stage that these targets build.
 $$($(1)_DIR)/5_cts.odb $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/6_final.odb: \
-  NUM_THREADS = $(BACKEND_THREADS)
+  NUM_THREADS = $$($(1)_THREADS)
 
 # ROUTE
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/5_cts.odb flow-force

@@ -49,7 +49,7 @@ proc corner_libs {tag} {
 
 # HARDENED SLICE
 # The top reads the slice by its abstract and one timing view per corner.
-set slice_view_dir build/opl_slice/views
+set slice_view_dir [file dirname $build_dir]/opl_slice/views
 set slice_lef $slice_view_dir/opl_slice.lef
 
 proc read_physical {} {

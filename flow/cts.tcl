@@ -385,6 +385,24 @@ if {$design eq "opl_top"} {
     estimate_parasitics -placement
   }
   puts "BALANCE slices: top at [format %.0f [branch_latency $trunk_net]] ps, slices at [lmap pin $slice_pins {format %.0f [expr {[mean_arrival [list $pin]] + $slice_insertion}]}] ps with $slice_insertion ps inside"
+
+  # Each SRAM's own buffer hangs two levels above a leaf, and the chains above put the registers later
+  # still: in the first trials the banks clocked up to 100 ps before their flops, and hold repair put
+  # 400 ps of delay cells on a write-data path, which then missed setup by 103 ps. Each SRAM's buffer
+  # gets a chain up to the top's mean.
+  set top_latency [branch_latency $trunk_net]
+  set sram_index 0
+  foreach entry $detached {
+    set pin [lindex $entry 0]
+    set buffer_input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+    set delay [expr {$top_latency - [mean_arrival [list $pin]]}]
+    if {$delay >= 17.0} {
+      pad_loads [$buffer_input getNet] [list $buffer_input] $delay sram_pad_$sram_index
+    }
+    incr sram_index
+  }
+  estimate_parasitics -placement
+  puts "BALANCE srams: top at [format %.0f $top_latency] ps, SRAMs at [lmap entry $detached {format %.0f [mean_arrival [list [lindex $entry 0]]]}] ps"
   detailed_placement
   estimate_parasitics -placement
 }

@@ -2,10 +2,13 @@ include = "signoff/opl_slice.limits.toml"
 design = "designs/opl_slice.json"
 patience = 4
 
+[vars]
+build = "build"                  # signoff run ... -D build=build/OTHER for a trial build
+
 [files]
-synth = "build/opl_slice/1_synth.v"
-odb = "build/opl_slice/6_final.odb"
-gds = "build/opl_slice/6_final.gds"
+synth = "$build/opl_slice/1_synth.v"
+odb = "$build/opl_slice/6_final.odb"
+gds = "$build/opl_slice/6_final.gds"
 
 [[mode]]
 name = "func"

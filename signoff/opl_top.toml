@@ -2,10 +2,13 @@ include = ["signoff/opl_top.limits.toml", "signoff/opl_top.bumps.toml"]
 design = "design.json"
 patience = 6
 
+[vars]
+build = "build"                  # signoff run ... -D build=build/OTHER for a trial build
+
 [files]
-synth = "build/opl_top/1_synth.v"
-odb = "build/opl_top/6_final.odb"
-gds = "build/opl_top/6_final.gds"
+synth = "$build/opl_top/1_synth.v"
+odb = "$build/opl_top/6_final.odb"
+gds = "$build/opl_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +25,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "opl_slice"
-lef = "build/opl_slice/views/opl_slice.lef"
-gds = "build/opl_slice/6_final.gds"
-lib = { slow = "build/opl_slice/views/opl_slice_slow.lib", fast = "build/opl_slice/views/opl_slice_fast.lib", typical = "build/opl_slice/views/opl_slice_typ.lib" }
+lef = "$build/opl_slice/views/opl_slice.lef"
+gds = "$build/opl_slice/6_final.gds"
+lib = { slow = "$build/opl_slice/views/opl_slice_slow.lib", fast = "$build/opl_slice/views/opl_slice_fast.lib", typical = "$build/opl_slice/views/opl_slice_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

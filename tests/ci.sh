@@ -25,33 +25,40 @@ signoff_partial() {
 }
 
 # FUNCTION
-# Simulation and sign-off's function checks, on a few cores beside the flow.
-function_steps() {
+# Simulation and sign-off's function checks, on a few cores each beside the flow.
+slice_function_steps() {
   step tables make tables
   step model make model
   step cases make cases
   step slice_function signoff_partial signoff/opl_slice.toml -j 4 --only lock,design,bench,mutants
-  step top_function signoff_partial signoff/opl_top.toml -j 4 --only lock,design,bench,mutants
   step coverage env JOBS=4 bash tests/coverage.sh
 }
 
+top_function_steps() {
+  step top_function signoff_partial signoff/opl_top.toml -j 4 --only lock,design,bench,mutants
+}
+
 # FLOW
-# The slice through placement on eight threads, the top's synthesis, early sign-off of both levels, and the
-# floorplan and scan targets.
-flow_steps() {
+# The slice through placement on eight threads and its early sign-off and targets, beside the top's
+# synthesis and early sign-off, which take one thread.
+slice_flow_steps() {
   step slice_place make opl_slice-place NUM_THREADS=8
-  step top_synth make opl_top-synth
   step slice_early signoff_partial signoff/opl_slice.toml --early build/opl_slice/4_place.odb
-  step top_early signoff_partial signoff/opl_top.toml --early build/opl_top/1_synth.v
   step slice_targets make opl_slice-check
+}
+
+top_flow_steps() {
+  step top_synth make opl_top-synth
+  step top_early signoff_partial signoff/opl_top.toml --early build/opl_top/1_synth.v
   step targets_check_fails make check-floorplan-bad
 }
 
-function_steps &
-function_pid=$!
-flow_steps &
-flow_pid=$!
-wait $function_pid $flow_pid
+pids=""
+for group in slice_function_steps top_function_steps slice_flow_steps top_flow_steps; do
+  $group &
+  pids="$pids $!"
+done
+wait $pids
 
 passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')

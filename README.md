@@ -119,7 +119,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
 
 `build/` is a work folder and is never committed. Set `NUM_THREADS` (placement and before, default 8)
-and `BACKEND_THREADS` (clock tree and after, default 6) to pin the flow's thread counts; a run repeats
+and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread counts; a run repeats
 exactly at a fixed count. CI (`.ci/run`, which calls `make test`) passed on a clean clone of ae3b9de: 12 passed, 0 failed, in
 24.5 minutes against an aim of 20. The top's function run (bench and mutants, 15 minutes on four cores)
 is the longest step, beside the slice's placement (14 minutes).
