@@ -103,7 +103,7 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
 	$$(call run_stage,$(1),place,SDC_FILE=$$($(1)_SDC) $$($(1)_PLACE),$(OPENROAD) -exit -no_init flow/place.tcl)
 
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/4_place.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/cts.tcl constraints/$(1).sdc $$($(1)_DIR)/4_place.odb,$$($(1)_PLACE))
+	$$(call content_stamp,flow/common.tcl flow/cts.tcl flow/hold_cells.tcl constraints/$(1).sdc $$($(1)_DIR)/4_place.odb,$$($(1)_PLACE))
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run_stage,$(1),cts,$$($(1)_PLACE),$(OPENROAD) -exit -no_init flow/cts.tcl)
 

@@ -73,3 +73,12 @@ load_ff = 10
 module = "opl_slice_ingress"
 text = ["default: begin"]
 reason = "drain_state is reset to DRAIN_IDLE and is assigned only its five named codes, so no input reaches the other three codes of its three bits"
+
+# CLOCK GATE MONITORS
+# The main bench with a monitor bound to every clock gate cell of the RTL. It reaches inside the
+# design, so it stands apart from the bench that gate-level simulation repeats.
+[[extra_bench]]
+top = "opl_tb"
+files = ["tb/opl_tb_pkg.sv", "tb/opl_tb_source.sv", "tb/opl_tb_sink.sv", "tb/opl_tb.sv", "tb/opl_tb_gate_monitor.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +gate_monitors=4", "+test=slots +gate_monitors=4"]

@@ -41,6 +41,7 @@ module opl_tb;
   localparam int ST_CORE_LOADED = 10;
 
   localparam int PASS_BOUND = 128;
+  localparam int PASS_CYCLES = 125;                  // every pass of the schedule, landing to last write-back
   localparam int POWER_TOLERANCE = 6;                // record units per antenna and window
   localparam real RESET_NS = 80.0;                   // minimum length of either reset
 
@@ -518,6 +519,8 @@ module opl_tb;
       fail($sformatf("slot %0d: STATUS.core_loaded clear", slot));
     if (!flags[0] && (pass_max > PASS_BOUND || pass_max == 0))
       fail($sformatf("slot %0d: PASS_MAX %0d cycles, bound %0d", slot, pass_max, PASS_BOUND));
+    else if (!flags[0] && pass_max != PASS_CYCLES)
+      fail($sformatf("slot %0d: PASS_MAX %0d cycles, the schedule takes %0d", slot, pass_max, PASS_CYCLES));
     if (!commit_pending && commit_window != field(commit_slot, F_FIRST_WINDOW))
       fail($sformatf("slot %0d: COMMIT_WINDOW %0d, expected %0d", slot, commit_window, field(commit_slot, F_FIRST_WINDOW)));
     check_levels(slot);
@@ -701,6 +704,8 @@ module opl_tb;
       core_rst_n = 1'b0;
       stream_abort = 1'b1;
       new_segment();
+      for (int s = 0; s < 4; s++)
+        gate_closed_from[s] = NEVER;
     end
     if (kind != 0)
       apb_rst_n = 1'b0;
@@ -1028,6 +1033,18 @@ module opl_tb;
     // antenna 6 one sample short: its last drain beat carries no egress, so the final egress beat
     // reaches an empty port and the slice must stay busy until it has left
     run_slot(1);
+
+    // One stream stops for 400 cycles at the start of the last full window. The other slices are
+    // then a window ahead when they take tlast, and pad the last window under hold. Streams 1, 2 and
+    // 0 stop in turn, so every slice pads under hold and every bank is the last to fill a window.
+    // Egress is ready in about half the cycles, so the pads also wait for credit at every antenna.
+    for (int s = 0; s < 4; s++)
+      sink_pattern[s] = PATTERN_HALF;
+    for (int p = 2; p < 5; p++) begin
+      stream_pause_beat[p == 4 ? 0 : p - 1] = 8 * WIN * (field(p, F_SAMPLES) / WIN - 1);
+      stream_pause_cycles[p == 4 ? 0 : p - 1] = 400;
+      run_slot(p);
+    end
   endtask
 
 
@@ -1154,6 +1171,18 @@ module opl_tb;
 
   // SEQUENCE
   task automatic finish();
+    int found;
+    int wanted;
+    found = 0;
+    for (int s = 0; s < 4; s++)
+      found += gate_monitors[s] == 1 ? 1 : 0;
+    wanted = -1;
+    void'($value$plusargs("gate_monitors=%d", wanted));
+    if (wanted >= 0) begin
+      $display("clock gate monitors on %0d slice root gates and %0d other gates", found, gate_monitors[4]);
+      if (found != wanted)
+        fail($sformatf("clock gate monitors on %0d slice root gates, expected %0d", found, wanted));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1186,6 +1215,7 @@ module opl_tb;
       sink_pattern[s] = PATTERN_FULL;
       sink_done[s] = 0;
       sink_beats[s] = 0;
+      gate_closed_from[s] = NEVER;
     end
     for (int a = 0; a < 64; a++)
       for (int v = 0; v < MAX_WINDOWS; v++)

@@ -52,6 +52,7 @@ package opl_tb_pkg;
   localparam int PATTERN_SEVEN_OF_EIGHT = 1;
   localparam int PATTERN_RANDOM = 2;
   localparam int PATTERN_STALLED = 3;
+  localparam int PATTERN_HALF = 4;                   // egress only, ready in about half the cycles
 
   localparam int WIN = 16;
   localparam int WIN_BITS = 4;
@@ -85,6 +86,14 @@ package opl_tb_pkg;
   int sink_done [4];                                 // expected slots finished on each stream
   longint sink_beats [4];
   int egress_power [64][MAX_WINDOWS];                // record of the egress samples per window
+
+  // CLOCK GATE MONITORS
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  // After the last real sample has left, a drain may still feed up to WIN pad beats per antenna
+  // before its pipeline and record path empty.
+  localparam int GATE_SETTLE = 8 * WIN + 32;
+  longint gate_closed_from [4] = '{default: NEVER};  // cycle from which a slice's root gate stays shut
+  int gate_monitors [5] = '{default: 0};             // root gates found per slice, other gates last
 
   // REPORTING
   function automatic void fail(string message);

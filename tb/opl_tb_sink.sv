@@ -143,10 +143,15 @@ module opl_tb_sink #(
       if (tlast != (sink_done[STREAM] > entry_before && !open_end))
         fail($sformatf("stream %0d: egr_tlast %0d on a beat of antenna %0d, expected %0d",
                        STREAM, tlast, tuser, sink_done[STREAM] > entry_before && !open_end));
+
+      // once the drain has left, the slice is idle until its next ingress beat
+      if (tlast)
+        gate_closed_from[STREAM] = cycle + GATE_SETTLE;
     end
 
     case (sink_pattern[STREAM])
       PATTERN_RANDOM: tready <= random_bits[3:0] > 1;
+      PATTERN_HALF: tready <= random_bits[4];
       PATTERN_STALLED: tready <= 1'b0;
       default: tready <= 1'b1;
     endcase

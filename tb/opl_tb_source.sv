@@ -120,6 +120,10 @@ module opl_tb_source #(
         end
       end
     end
+
+    // an offered beat may open the slice's root gate
+    if (presented)
+      gate_closed_from[STREAM] = NEVER;
   end
 
 endmodule

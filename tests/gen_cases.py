@@ -295,8 +295,11 @@ def scenario_skew():
     peaks = traffic_peaks(20, 37, 6)
     peaks.update({(a, 19): qpsk(25000) for a in range(0, 64, 5)})
     peaks.update({(a, 18): qpsk(23000) for a in range(2, 64, 7)})
+    # every antenna peaks once in windows 1 to 5, so each applied gain steps down and back up
+    stepped = {(a, 1 + a % 5): qpsk(25000) for a in range(64)}
     return [[Slot(20, with_peaks(peaks), cfg),
-             Slot(4, with_peaks(traffic_peaks(4, 39, 10)), cfg, short=(6, 4 * WIN - 1))]]
+             Slot(4, with_peaks(traffic_peaks(4, 39, 10)), cfg, short=(6, 4 * WIN - 1))]
+            + [Slot(6, with_peaks(stepped), cfg, extra=1) for _ in range(3)]]
 
 
 def boundary_values(windows, seed):

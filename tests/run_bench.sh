@@ -9,7 +9,7 @@ PERIOD_NS=${PERIOD_NS:-0.889}
 
 # packages first, then the RTL, then the bench
 SOURCES="rtl/opl_pkg.sv rtl/opl_tables_pkg.sv $(ls rtl/*.sv | grep -v -e '/opl_pkg.sv$' -e '/opl_tables_pkg.sv$')
-  tb/opl_tb_pkg.sv tb/opl_tb_source.sv tb/opl_tb_sink.sv tb/opl_tb.sv"
+  tb/opl_tb_pkg.sv tb/opl_tb_source.sv tb/opl_tb_sink.sv tb/opl_tb.sv tb/opl_tb_gate_monitor.sv"
 
 mkdir -p "$BUILD" "$LOGS"
 if ! verilator --binary --timing -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --top-module opl_tb \
@@ -23,9 +23,10 @@ fi
 passed=0
 failed=0
 for test in $TESTS; do
-  extra=""
+  # the clock gate monitors bind to the RTL's gate cells, one root gate in each slice
+  extra="+gate_monitors=4"
   case $test in
-    reset_peak|resets) extra="+verilator+rand+reset+2 +verilator+seed+7" ;;
+    reset_peak|resets) extra="$extra +verilator+rand+reset+2 +verilator+seed+7" ;;
   esac
   log=$LOGS/$test.log
   start=$(date +%s.%N)
