@@ -33,12 +33,19 @@ opl_top_STREAM_GDS := $(backend_gds) $(FLOW_BUILD)/opl_slice/6_final.gds
 
 define backend_level
 # Threads are pinned for every stage that these targets build.
-$$($(1)_DIR)/5_cts.odb $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/6_final.odb: \
+$$($(1)_DIR)/5_cts.odb $$($(1)_DIR)/6_groute.odb $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb \
+  $$($(1)_DIR)/6_final.odb: \
   NUM_THREADS = $$($(1)_THREADS)
 
 # ROUTE
-$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/5_cts.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/route.tcl constraints/$(1).sdc $$($(1)_DIR)/5_cts.odb,$$($(1)_ROUTE))
+# Global route and its repair, then detailed route, each with its own checkpoint.
+$$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/5_cts.odb flow-force
+	$$(call content_stamp,flow/common.tcl flow/groute.tcl constraints/$(1).sdc $$($(1)_DIR)/5_cts.odb,$$($(1)_ROUTE))
+$$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute
+	$$(call run_stage,$(1),groute,$$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/groute.tcl)
+
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_groute.odb flow-force
+	$$(call content_stamp,flow/common.tcl flow/route.tcl $$($(1)_DIR)/6_groute.odb,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
 	$$(call run_stage,$(1),route,$$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/route.tcl)
 
@@ -83,7 +90,8 @@ $$($(1)_HANDOFF)/$(1).gds: $$($(1)_DIR)/6_final.gds
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-.PHONY: $(1)-route $(1)-eco $(1)-final $(1)-handoff
+.PHONY: $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-handoff
+$(1)-groute: $$($(1)_DIR)/6_groute.odb
 $(1)-route: $$($(1)_DIR)/6_route.odb
 $(1)-eco: $$($(1)_DIR)/6_1_eco.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds

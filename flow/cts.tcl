@@ -10,6 +10,12 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # that no internal path shares.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# The top's port buffers stand at the die edge, up to 270 um from the registers and slice pins that
+# drive them, and came out of the first tree trials with slews near 1 ns.
+if {$design eq "opl_top"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
 if {$design eq "opl_slice"} {
 
   # ROOT CLOCK GATE
@@ -92,7 +98,7 @@ if {$design eq "opl_slice"} {
     lassign $location x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     foreach iterm $loads {
       $iterm disconnect
@@ -190,6 +196,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
 # of the nearest flop that shared its clock. The SRAM's 25 fF then loads no leaf net, and its clock
 # arrives close to its flops' so that the SRAM's 50 ps hold stays cheap.
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_tap_levels [expr {$design eq "opl_top" ? 4 : 2}]
 set index 0
 foreach entry $detached {
   lassign $entry pin neighbours
@@ -208,7 +215,7 @@ foreach entry $detached {
     error "no flop shares the clock of [[$pin getInst] getName]"
   }
   set net [[$best findITerm CLK] getNet]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < $sram_tap_levels} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
@@ -231,6 +238,103 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+if {$design eq "opl_slice"} {
+
+  # UNGATED BRANCH LATENCY
+  # The tree builder balances the ungated branch against the leaves of the gated tree with chains of delay
+  # buffers, which left the ingress and gain-link registers 43 to 49 ps after the registers' mean on the
+  # routed slice, over the 5% of the period allowed at port registers. Delay buffers above the latest port
+  # register come out one at a time until it is within 3% of the period at the fast corner. A buffer is
+  # worth about 17 ps at SS and 10 ps at FF, the routed tree read these registers 4 to 13 ps later than this
+  # estimate, and each buffer costs the credit path into the ingress flops its delay in setup at SS.
+  proc port_registers {} {
+    set inputs {}
+    foreach port [get_ports *] {
+      if {[get_property $port direction] eq "input" && ![string match scan_* [get_name $port]] \
+          && [get_name $port] ne "core_clk"} {
+        lappend inputs $port
+      }
+    }
+    set registers {}
+    foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+      dict set registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end startpoint]
+      if {![get_property $pin is_port]} {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    return $registers
+  }
+
+  # Latest port register against the mean at each corner: {corner {offset pin}}.
+  proc latest_port_registers {registers} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set latest {}
+    dict for {pin corners} $pins {
+      if {![dict exists $registers [get_full_name [$pin instance]]]} continue
+      dict for {corner time} $corners {
+        set offset [expr {$time - [dict get $means $corner]}]
+        if {![dict exists $latest $corner] || $offset > [lindex [dict get $latest $corner] 0]} {
+          dict set latest $corner [list $offset $pin]
+        }
+      }
+    }
+    return $latest
+  }
+
+  proc format_latest {latest} {
+    set words {}
+    dict for {corner entry} $latest {
+      lappend words [format "%+.1f ps at %s (%s)" [expr {[lindex $entry 0] * 1e12}] $corner \
+        [get_full_name [lindex $entry 1]]]
+    }
+    return [join $words ", "]
+  }
+
+  set registers [port_registers]
+  set latest [latest_port_registers $registers]
+  puts "PORT REGISTERS: [dict size $registers], latest [format_latest $latest]"
+  set target [expr {0.03 * [get_property [get_clocks core_clk] period] * 1e-12}]
+  set removed 0
+  while {[lindex [dict get $latest fast] 0] > $target} {
+    # Of the delay buffers between the register and the split, through clock gates, the one nearest the
+    # split goes, since it moves the most registers.
+    set chain {}
+    set register [sta::sta_to_db_inst [[lindex [dict get $latest fast] 1] instance]]
+    set iterm [$register findITerm CLK]
+    while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[$inst getName] eq "clock_split"} break
+      if {[string match delaybuf_* [$inst getName]]} {
+        lappend chain $inst
+      }
+      set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    if {![llength $chain]} {
+      error "the latest port register [$register getName] has no delay buffer left above it"
+    }
+    set buffer [lindex $chain end]
+    set buffer_name [$buffer getName]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+    estimate_parasitics -placement
+    set latest [latest_port_registers $registers]
+    puts "UNGATED BRANCH: $buffer_name removed, latest port register [format_latest $latest]"
+  }
+  puts "UNGATED BRANCH: $removed delay buffers removed, latest port register [format_latest $latest]"
+}
 
 if {$design eq "opl_top"} {
 
@@ -277,7 +381,7 @@ if {$design eq "opl_top"} {
       set buffer [odb::dbInst_create $block $master ${name}_$index]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${name}_$index]
+      set output [odb::dbNet_create $block ${name}_net_$index]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $output
@@ -386,11 +490,12 @@ if {$design eq "opl_top"} {
   }
   puts "BALANCE slices: top at [format %.0f [branch_latency $trunk_net]] ps, slices at [lmap pin $slice_pins {format %.0f [expr {[mean_arrival [list $pin]] + $slice_insertion}]}] ps with $slice_insertion ps inside"
 
-  # Each SRAM's own buffer hangs two levels above a leaf, and the chains above put the registers later
-  # still: in the first trials the banks clocked up to 100 ps before their flops, and hold repair put
-  # 400 ps of delay cells on a write-data path, which then missed setup by 103 ps. Each SRAM's buffer
-  # gets a chain up to the top's mean.
-  set top_latency [branch_latency $trunk_net]
+  # The SRAM model holds its inputs for 50 ps at every corner, which a fast flop path cannot give. With
+  # the banks clocked at the registers' mean, hold repair put 400 ps (SS) of delay cells on write-data
+  # pins whose select logic is long, and those paths missed setup by 173 ps. Each SRAM hangs four levels
+  # above a leaf and is padded to 60 ps (SS) before the top's mean instead. Its write paths have more than
+  # 300 ps of setup slack to give, and its read paths gain.
+  set top_latency [expr {[branch_latency $trunk_net] - 60.0}]
   set sram_index 0
   foreach entry $detached {
     set pin [lindex $entry 0]
@@ -402,7 +507,7 @@ if {$design eq "opl_top"} {
     incr sram_index
   }
   estimate_parasitics -placement
-  puts "BALANCE srams: top at [format %.0f $top_latency] ps, SRAMs at [lmap entry $detached {format %.0f [mean_arrival [list [lindex $entry 0]]]}] ps"
+  puts "BALANCE srams: target [format %.0f $top_latency] ps, SRAMs at [lmap entry $detached {format %.0f [mean_arrival [list [lindex $entry 0]]]}] ps"
   detailed_placement
   estimate_parasitics -placement
 }
@@ -421,7 +526,76 @@ if {$design eq "opl_top"} {
   # from it at sign-off. The flow leaves it free for the shift paths, which keep theirs.
   set_false_path -hold -from [get_ports scan_en]
 }
+if {$design eq "opl_slice"} {
+  # HOLD ON SIDE BRANCHES
+  # Where a hold path ends on a flop whose setup is tight, as on the credit flops behind the ingress ports,
+  # the repair below puts its delay cell at the flop and spends that setup. A delay cell goes first at the
+  # input pin with the most setup slack along each such path, so that it delays the short branch alone.
+  # The cell is the smallest that covers the missing hold at FF, where it takes about 40% of its time at SS.
+  set delay_cells {HB1xp67_ASAP7_75t_R 15 HB2xp67_ASAP7_75t_R 25 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R 45}
+  for {set round 0} {$round < 3} {incr round} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 15] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {![regexp {/(SI|SE)$} $endpoint]} {
+        lappend endpoints $endpoint
+      }
+    }
+    set tight {}
+    foreach endpoint $endpoints {
+      set setup [get_property [get_pins $endpoint] slack_max]
+      if {$setup ne "" && $setup < 100} {
+        lappend tight $endpoint
+      }
+    }
+    if {![llength $tight]} break
+
+    # A setup query frees the hold search's paths, so the paths are listed first.
+    set hold_paths {}
+    foreach path_end [find_timing_paths -path_delay min -to [get_pins $tight] -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 15] {
+      set pins {}
+      foreach point [get_property $path_end points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      lappend hold_paths [list [lindex $pins end] [get_property $path_end slack] [lrange $pins 0 end-1]]
+    }
+    set inserted 0
+    foreach hold_path $hold_paths {
+      lassign $hold_path endpoint hold pins
+      set best ""
+      set best_setup -1e9
+      foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup > $best_setup} {
+          set best $name
+          set best_setup $setup
+        }
+      }
+      if {$best eq ""} continue
+      set delay_cell ""
+      foreach {cell delay} $delay_cells {
+        if {$delay * 2.5 > $best_setup - 10} break
+        set delay_cell $cell
+        if {$delay >= 15 - $hold} break
+      }
+      if {$delay_cell eq ""} continue
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $best] \
+        -buffer_name cts_hold_${round}_$inserted -net_name cts_hold_net_${round}_$inserted
+      puts [format "HOLD DELAY: %s, hold %.1f ps, %s at %s, setup %.1f ps" $endpoint $hold $delay_cell $best $best_setup]
+      incr inserted
+    }
+    if {!$inserted} break
+  }
+}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+if {$design eq "opl_top"} {
+  source flow/hold_cells.tcl
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,7 +5,6 @@ load_stage $build_dir/6_route.odb
 set block [ord::get_db_block]
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # EXTRACTED TIMING
 # The SPEF comes from a session of its own, since extraction drops the router's patches from the database
@@ -28,8 +27,8 @@ if {($setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0) || !$repair} {
 }
 
 # REPAIR ROUND
-# Nets whose pins change and cells that the placer moves lose their wires, and the router draws them
-# again from incremental guides.
+# Nets whose pins change and cells that are added, moved or resized lose their wires, and the router draws
+# them again from incremental guides.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -45,13 +44,28 @@ proc net_pins {} {
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   return $places
 }
 
 set pins_before [net_pins]
 set places_before [cell_places]
+
+# ECO CELLS
+# A new cell borrows the access points of a cell of its own master (see ACCESS POINTS below), so the
+# repair uses only the masters that the routed block already holds.
+set present {}
+dict for {name place} $places_before {
+  dict set present [lindex $place 3] 1
+}
+set absent {}
+foreach cell [get_lib_cells *] {
+  if {![dict exists $present [get_name $cell]]} {
+    lappend absent $cell
+  }
+}
+set_dont_use $absent
 
 global_route -start_incremental
 
@@ -61,24 +75,30 @@ repair_design -slew_margin 10 -cap_margin 10
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
-if {$hold_slack < 0} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-}
 
 # HOLD ON SIDE BRANCHES
-# Hold repair leaves flops whose short path shares its last gates with a setup-critical one, as the
-# ingress flops that clock after the registers' mean do. Along each such hold path, a delay cell goes
-# at the input pin with the most setup slack, so that it delays the short branch alone.
+# A hold path that ends on a flop with little setup, as behind the ingress ports, gets its delay cell at
+# the input pin with the most setup slack along the path, so that it delays the short branch alone. The
+# cell is the smallest that covers the missing hold at FF, where it takes about 40% of its time at SS.
+set hold_margin 10
+set delay_cells {}
+foreach {cell delay} {HB1xp67_ASAP7_75t_R 15 HB2xp67_ASAP7_75t_R 25 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R 45} {
+  if {[dict exists $present $cell]} {
+    unset_dont_use [get_lib_cells */$cell]
+    lappend delay_cells $cell $delay
+  }
+}
 set index 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   # A setup query frees the hold search's paths, so the paths are listed first.
   set hold_paths {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -slack_max 10 -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
     set pins {}
     foreach point [get_property $path_end points] {
       lappend pins [get_full_name [get_property $point pin]]
     }
-    lappend hold_paths [list [lindex $pins end] [get_property $path_end slack] $pins]
+    lappend hold_paths [list [lindex $pins end] [get_property $path_end slack] [lrange $pins 0 end-1]]
   }
   set inserted 0
   foreach hold_path $hold_paths {
@@ -94,14 +114,14 @@ for {set round 0} {$round < 4} {incr round} {
         set best_setup $setup
       }
     }
-    # A delay cell takes two to three times as long at SS as the hold it buys at FF.
-    if {$best eq "" || $best_setup < 60} continue
-    set delay_cell HB1xp67_ASAP7_75t_R
-    if {$best_setup >= 200} {
-      set delay_cell HB4xp67_ASAP7_75t_R
-    } elseif {$best_setup >= 120} {
-      set delay_cell HB2xp67_ASAP7_75t_R
+    if {$best eq ""} continue
+    set delay_cell ""
+    foreach {cell delay} $delay_cells {
+      if {$delay * 2.5 > $best_setup - 10} break
+      set delay_cell $cell
+      if {$delay >= $hold_margin - $hold} break
     }
+    if {$delay_cell eq ""} continue
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $best] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     puts [format "HOLD DELAY: %s, hold %.1f ps, %s at %s, setup %.1f ps" $endpoint $hold $delay_cell $best $best_setup]
@@ -110,11 +130,15 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$inserted} break
 }
-# The cells that were there before stay put while the new ones are legalised. The router keeps no pin
-# access for a cell that moves under it (DRT-1231).
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 5
+
+# LEGALISATION
+# The cells that were there before stay put while the new ones are legalised.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [lindex [dict get $places_before $name] 3] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -123,15 +147,64 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
+# ACCESS POINTS
+# The router takes its pin access from the database, where the first route left the access points that
+# its wires end on, and so skips computing it again for every cell (half an hour of CPU time). A new or
+# resized cell borrows the access of a cell with the same master and orientation on the same tracks.
+set track_pitch 36
+set places_after [cell_places]
+set changed {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend changed $name
+  }
+}
+set peers {}
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+    dict lappend peers [lindex $place 3]/[lindex $place 2] $name
+  }
+}
+set lent 0
+set orphans {}
+foreach name $changed {
+  lassign [dict get $places_after $name] x y orient master
+  set peer ""
+  if {[dict exists $peers $master/$orient]} {
+    foreach candidate [dict get $peers $master/$orient] {
+      lassign [dict get $places_after $candidate] peer_x peer_y
+      if {($x - $peer_x) % $track_pitch == 0} {
+        set peer [$block findInst $candidate]
+        break
+      }
+    }
+  }
+  if {$peer eq ""} {
+    lappend orphans $name
+    continue
+  }
+  set inst [$block findInst $name]
+  $inst setPinAccessIdx [$peer getPinAccessIdx]
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+    foreach point [[$peer findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+      $iterm setAccessPoint [$point getMPin] $point
+    }
+  }
+  incr lent
+}
+puts "ACCESS POINTS: $lent of [llength $changed] new or changed cells take a neighbour's, [llength $orphans] without"
+
+# ROUTING
 set touched {}
 dict for {name pins} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
     dict set touched $name 1
   }
 }
-dict for {name place} [cell_places] {
-  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -139,54 +212,88 @@ dict for {name place} [cell_places] {
     }
   }
 }
+
+# WORKER BOUNDARIES
+# On a routed block the router's first pass loads the wires of every region and looks up each pin that a
+# wire ends on among that pin's access points inside the region. A pin with shapes on M2, such as the scan
+# enable of SDFHx1 (an M2 strip across the cell), can reach less than a track pitch across a region's edge,
+# hold no access point on that side, and still have its wire end there. The router then stopped with
+# DRT-1231 on an untouched flop (g_lane[0].u_delay.odd_half[5][15], SE). The nets on such pins are routed
+# again with the others. The first pass splits the block every seven global-routing cells.
+set pitch 36
+set grid [$block getGCellGrid]
+set planar {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
+            dict set planar [$master getName]/[$mterm getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set edges {}
+foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+  set kept {}
+  for {set index 7} {$index < [llength $lines]} {incr index 7} {
+    lappend kept [lindex $lines $index]
+  }
+  dict set edges $axis $kept
+}
+set boundary_pins 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    if {![dict exists $planar $master/[[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set box [$iterm getBBox]
+    foreach axis {x y} low [list [$box xMin] [$box yMin]] high [list [$box xMax] [$box yMax]] {
+      set lines [dict get $edges $axis]
+      set index [lsearch -integer -sorted -bisect $lines $high]
+      if {$index < 0} continue
+      set line [lindex $lines $index]
+      if {$line >= $low && ($line - $low < $pitch || $high - $line < $pitch)} {
+        dict set touched [$net getName] 1
+        incr boundary_pins
+      }
+    }
+  }
+}
+puts "WORKER BOUNDARIES: $boundary_pins pins on M2 within a track of a region's edge"
+
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets routed again"
+puts "ECO: [llength $changed] cells added or changed, [dict size $touched] nets routed again"
 
 # The routed wires fill the incremental router's grid, so its congestion is left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_eco_congestion.rpt
 
-# PIN ACCESS
-# The incremental router can find no access to an untouched cell's pin where its neighbours' wires
-# stand (DRT-1231). The nets on such a cell lose their wires too, and the route runs again.
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  set route_log $build_dir/reports/6_1_eco_route_$attempt.log
-  set failed [catch {
-    tee -file $route_log [list detailed_route \
-      -output_drc $build_dir/reports/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  } message]
-  if {!$failed} break
-  set channel [open $route_log]
-  set route_messages [read $channel]
-  close $channel
-  set cells {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_messages] {
-    dict set cells [regsub {/[^/]+$} $pin {}] 1
-  }
-  if {![dict size $cells]} {
-    error $message
-  }
-  global_route -start_incremental
-  foreach name [dict keys $cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $name, which is not in the design"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "PIN ACCESS: routing the nets of $name again"
-  }
-  global_route -end_incremental -allow_congestion
+# A cell without borrowed access needs the router's own pin access, which is computed for every cell.
+set access_option -no_pin_access
+if {[llength $orphans]} {
+  puts "ECO: pin access computed again for [join $orphans {, }]"
+  set access_option {}
 }
-if {$failed} {
-  error "detailed route of the ECO failed after $attempt attempts"
+set drc_report $build_dir/reports/6_1_eco_drc.rpt
+detailed_route {*}$access_option -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "ECO DETAILED ROUTE: $markers markers"
+if {$markers} {
+  error "the ECO's detailed route left $markers markers"
 }
 write_db $build_dir/6_1_eco.odb

@@ -12,6 +12,15 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
+# NET NAMES
+# Verilog keeps nets and instances in one name space. A net named after an instance, as the chain nets
+# of earlier top clock trees were, takes a suffix, which leaves its wires as they are.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # CHECKPOINT
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

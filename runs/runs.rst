@@ -153,6 +153,33 @@ placed core.
      - n/a
      - n/a
      - 7,732 hold buffers
+   * - top 5, placement
+     - opl_top, 101cc90, through ``make`` (views of slice D)
+     - placement
+     - -22.3
+     - -166.3
+     - n/a
+     - n/a
+     - n/a
+     - 86,070 cells, SLVT 3.4%
+   * - top 5, tree
+     - same database, 363904d clock stage (hold cells on side branches)
+     - clock tree and repair
+     - -96.4
+     - -16,254
+     - +14.8
+     - n/a
+     - n/a
+     - 305 + 424 hold buffers, 288 side-branch delay cells
+   * - top 5, global route
+     - same database
+     - global route and repair, then detailed route
+     - -44.5
+     - -1,884
+     - +4.7
+     - 0
+     - see the route record
+     - 103,424 routed nets, 1,149,986 um
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -85,3 +85,56 @@ Still open, and the next work on the top:
 - Without ``-scenes``, report_clock_latency puts the fast corner's minimum beside the slow corner's
   maximum, and report_clock_skew counts the slices' pins without their insertion delay, so both stage
   reports mislead on this design.
+
+Second pass: port wires, SRAM clocks and hold cells
+---------------------------------------------------
+
+Run top 5 rebuilt the top through ``make`` at commit 101cc90 (synthesis to placement gave top 4's
+figures again: -22.3 ps, TNS -166.3 ps) and ran the clock tree stage on the views of the signed-off
+slice (372 ps of insertion delay at SS). Three causes were read off the trial's paths:
+
+- The port buffers at the die edge were driven across up to 300 um with no repair in between, with
+  slews near 1 ns at their inputs. ``repair_design`` now runs right after ``buffer_ports`` on the top.
+- The SRAM model holds its inputs for 50 ps at every corner, which no fast flop path gives, and hold
+  repair sized its delay cells at FF: three HB4 cells went onto write-data pins whose select logic is
+  long, taking 430 ps at SS. The SRAM buffers now hang four levels above a leaf and are padded to 60
+  ps before the top's mean, but four of the eight banks still clocked 10 to 17 ps after the mean,
+  behind their clock gates' chains.
+- After hold repair, every hold cell on a path that misses setup comes out again, and each hold miss
+  that this leaves gets one delay cell at the input pin with the most setup slack along its path
+  (``flow/hold_cells.tcl``), which delays the short data branch alone; hold repair then runs again.
+
+::
+
+    BALANCE srams: target 556 ps, SRAMs at 565 560 570 591 631 626 633 631 ps
+    5_CTS: WNS -189.2 ps, TNS -30811.5 ps          (hold repair alone, 305 hold buffers)
+    HOLD CELLS: 232 removed from paths that miss setup
+    HOLD CELLS: 288 delay cells on side branches
+    5_CTS: WNS -96.4 ps, TNS -16253.7 ps           (hold +14.8 ps, 424 more hold buffers)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 4 trial
+     - Top 5, hold repair alone
+     - Top 5, hold cells on side branches
+   * - Setup after repair (SS)
+     - -102.9 ps, TNS -7.6 ns
+     - -189.2 ps, TNS -30.8 ns
+     - -96.4 ps, TNS -16.3 ns
+   * - Hold after repair
+     - +14.4 ps
+     - -26.3 ps
+     - +14.8 ps
+   * - Hold buffers
+     - 7,732
+     - 305 (repair stopped short of its margin)
+     - 305 + 288 side-branch cells + 424, less 232 removed
+
+The hold-cell step ran in a session of its own on the stage's database (the same commands that the
+stage now runs after its hold repair), since the stage's first run had taken 43 minutes. A trial that
+tapped the SRAMs up to six levels high and put the gates' chains below them clocked the banks 40 to
+140 ps late instead, through long wires from high in the tree, and was stopped. Still open at the tree
+stage: a 16-gate decode of bank 5's ``complete_count`` (-96.4 ps, 834 ps of logic in x1 cells) and the
+``egr0_tdata`` port wires (-93.9 ps), both repaired at global route (next record).

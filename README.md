@@ -9,8 +9,9 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 ![The routed slice: eight delay-line SRAMs in two groups on the west edge, logic towards the pins on the east edge](runs/opl_slice_route.png)
 
 The design is **not signed off**. The slice is routed, has its GDS and hand-off views, and has run
-`signoff` whole in both modes, with the misses listed below. The top is legally placed at 889 ps; its
-clock tree, routing and whole sign-off are the next work.
+`signoff` whole in both modes, with the misses listed below. The top is built through `make` to its
+global route (no overflow, -44.5 ps after repair); its detailed route, GDS and whole sign-off are the
+next work.
 
 ## Targets and results
 
@@ -22,8 +23,7 @@ figure. "Estimate" marks a figure that rests on unextracted wires or on the SRAM
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +2.4 ps (sign-off, SS, extracted); hold -27.1 ps at FF, **missed** | slice D, `signoff` |
-| Core clock, top | same | -22.3 ps after placement (ideal clocks, placed slice views) | top 4 (ad84b87, run by stage in its own folder) |
-| Core clock, top, clock tree | same | -102.9 ps after the tree and repair, hold +14.4 ps with 7,732 hold buffers (trial views of the routed slice) | top 4, tree trial (30ca5fb) |
+| Core clock, top | same | -22.3 ps after placement (ideal clocks); -96.4 ps after the clock tree and repair, hold +14.8 ps; -44.5 ps (TNS -1.9 ns) and hold +4.7 ps after global route and repair, **missed** | top 5 (placement 101cc90, tree and global route at the commit of `runs/top-route.rst`) |
 | Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 48.6 ps at FF, **missed** (ingress flops) | slice D, `signoff` |
 | Slew | Liberty limits | six pins at 0.3216 ns against the FF library's 0.32 ns, **missed** | slice D, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
@@ -41,7 +41,7 @@ figure. "Estimate" marks a figure that rests on unextracted wires or on the SRAM
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
 | Size, top | 36,000 planned in the limits, 54,000 allowed | 86,070 cells, **missed** | top 4 synthesis |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 (**missed**), 19 of 20 control; top 26 of 30, 15 of 20 | `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 with the clock gate monitor bench (25 on its own bench, which alone counts at a release), 19 of 20 control; top 27 of 30, 18 of 20 | `signoff --only bench,mutants`, 363904d |
 | Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF OPEN` (23 checks passed; hold, port skew, slew and mutants open in `signoff/pending`); top not run whole | slice D |
 
 ## Status
@@ -59,6 +59,12 @@ Closed in this state of the repository:
   (LEF, Liberty per corner each in its own session, GDS, netlist, SPEF, SDC).
 - Own checks, each seen to fail on its bad case: scan shift, four-state reset, bank read, Vt mix,
   clock tree, idle power, bisection step and pass length, flat timing.
+- Mutants: every survivor of both draws at both levels is answered, by a new test (clock gate
+  monitors, the exact pass length, pads under hold) or by the reason that it changes no output
+  (`runs/mutants-survivors.rst`).
+- RTL freeze, declared below.
+- The top through `make` to a global route with no overflow: placement -22.3 ps, clock tree -96.4 ps,
+  global route -44.5 ps after repair (run top 5, `runs/top-clock-tree.rst`, `runs/top-route.rst`).
 
 Open, with the figure that stands:
 
@@ -68,22 +74,36 @@ Open, with the figure that stands:
   incremental detailed routing (DRT-1231, then a reroute of most of the block), so the signed-off
   database is the routed one without ECO. The port skew needs the clock tree's ungated branch or the
   ingress credit logic to change (`signoff/pending`).
-- Slice: the mutant score is 25 of 30 against 26; the five survivors change nothing at the slice's
-  ports (a clock gate's test pin, and resets whose values are never read).
+- Slice: at a release only the design's own bench counts, and there the mutant score is 25 of 30
+  against 26, since the root gate's test-pin mutant shows only in the clock gate monitor bench.
 - Slice: six pins over the FF library's slew limit by 1.6 ps. The ECO's slew repair has not reached
   the signed-off database.
-- Top: the clock tree misses setup by 102.9 ps on egress and scan-out port paths and took 7,732 hold
-  buffers; one clock gate's enable comes from `ing2_tvalid` through logic, which the top's ingress
-  register slice should take from a flop. Routing, ECO, GDS and the whole `signoff` run have not run.
-  Global placement of the top still diverges and reverts to its best snapshot.
+- Top: the first detailed route did not finish (out of memory beside another run, then stopped at
+  30% of its first pass for the session's end), so the top has no routed database, GDS or whole
+  `signoff` run. Setup stands at -44.5 ps after global route, on SRAM write data, the solver's factor
+  registers and a lane product; the stream register slices' clock gate enables missed by up to 45 ps at
+  the tree stage. Global placement of the top still diverges and reverts to its best snapshot.
 - Top: its size is 86,070 cells against 54,000 allowed (`signoff/pending`).
-- Flat timing across both levels and the whole design's idle power on a routed top have not run
-  (`signoff/pending`). The idle-power check starts its gate-level simulation with every flop at 0,
+- Flat timing across both levels and the whole design's idle power on a placed or routed top have not
+  run (`signoff/pending`). The idle-power check starts its gate-level simulation with every flop at 0,
   because from a random start the project's own cell models held `apb_pready` high in APB reset; the
   same netlist passes `signoff`'s gate-level runs from random starts, so the fault is in those models.
-- RTL freeze is not declared: the slice's ingress credit path is the RTL change that the routed
-  results call for.
 - The 8-lane build has been tested only by the solver and slice unit benches, not at the top.
+
+## RTL freeze
+
+The RTL is frozen at commit 3017ac5, its last change, and this declaration stands from the commit that
+added this section. Coverage is 100% of lines and branches at both levels and runs in CI
+(`tests/coverage.sh`). From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
+The results read so far call for no RTL change. The slice's ingress credit path (387 ps of logic after
+a 400 ps input budget) meets setup at sign-off, and its hold and port-skew misses come from the clock
+tree's ungated branch. At the top's clock tree stage (run top 5), the fine clock gates of the stream
+register slices take their enables from `egr*_tready` and `ing*_tvalid` through two gates and a long
+port wire, and miss setup by up to 45 ps, because a gate clocks about 100 ps before its registers. The
+flow can answer that (gate placement beside the ports, or no fine gate on those banks in synthesis),
+and the top's routed timing decides whether the stream register slice must change instead.
 
 ## Layout of the repository
 
