@@ -14,8 +14,10 @@ asap7_dir := $(FLOW_HOME)/platforms/asap7
 opl_slice_ROUTE := $(opl_slice_PLACE) ROUTE_SLACK_LIMIT_PS=50
 
 # The ECO stage repairs the extracted timing of the routed database in one round. ECO_REPAIR=0 passes
-# the database on unchanged, with its misses reported.
-ECO_REPAIR ?= 1
+# the database on unchanged, with its misses reported. It is the default while the round's incremental
+# detailed route still loses pin access at worker edges (DRT-1231, runs/slice-F.rst); the signed-off
+# slice was built that way.
+ECO_REPAIR ?= 0
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR)
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.

@@ -153,6 +153,15 @@ placed core.
      - n/a
      - n/a
      - 7,732 hold buffers
+   * - slice F
+     - slice D's placement, e9bd231 clock stage (port registers) and ECO
+     - detailed route (163 min, 6 threads); ECO failed (DRT-1231, third pass)
+     - -23.2 (extracted)
+     - n/a
+     - -10.0 (extracted, FF)
+     - 0
+     - 0 markers
+     - port registers within 29.6 ps of the mean at FF
    * - top 5, placement
      - opl_top, 101cc90, through ``make`` (views of slice D)
      - placement
@@ -163,7 +172,7 @@ placed core.
      - n/a
      - 86,070 cells, SLVT 3.4%
    * - top 5, tree
-     - same database, 363904d clock stage (hold cells on side branches)
+     - same database, clock stage and hold cells of e9bd231 (see the record)
      - clock tree and repair
      - -96.4
      - -16,254

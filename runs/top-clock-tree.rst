@@ -138,3 +138,7 @@ tapped the SRAMs up to six levels high and put the gates' chains below them cloc
 140 ps late instead, through long wires from high in the tree, and was stopped. Still open at the tree
 stage: a 16-gate decode of bank 5's ``complete_count`` (-96.4 ps, 834 ps of logic in x1 cells) and the
 ``egr0_tdata`` port wires (-93.9 ps), both repaired at global route (next record).
+
+The stage now names the nets of its chains and branches apart from their buffers. Run top 5's
+database still has 147 nets named after an instance, which Verilog cannot hold (the idle-power
+check's bench failed on them); the final stage renames any such net.

@@ -37,7 +37,9 @@ The first detailed route ran out of memory: at 30% of its first pass it held 20 
 (15,285 violations, 21.8 GB) and was stopped 7 minutes later, still at 30%, since it could not end
 before the session closed. The first attempt had taken 8.7 minutes from 10% to 20% of that pass. The stage is now split in two: ``flow/groute.tcl`` writes
 ``6_groute.odb`` with the guides after the gate, and ``flow/route.tcl`` starts detailed routing from
-it, so that a detailed route can start again without the 26 minutes of global route and repair.
+it, so that a detailed route can start again without the 26 minutes of global route and repair. The
+split stage ran once since and wrote ``6_groute.odb`` with the same figures (-44.5 ps, hold +4.7 ps,
+1,863 s).
 
 Not done: detailed route, ECO, final stage, GDS and the whole ``signoff`` run of the top, and the
 flat timing across both levels, which needs the top's routed netlist and SPEF. The next detailed

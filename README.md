@@ -23,8 +23,8 @@ figure. "Estimate" marks a figure that rests on unextracted wires or on the SRAM
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +2.4 ps (sign-off, SS, extracted); hold -27.1 ps at FF, **missed** | slice D, `signoff` |
-| Core clock, top | same | -22.3 ps after placement (ideal clocks); -96.4 ps after the clock tree and repair, hold +14.8 ps; -44.5 ps (TNS -1.9 ns) and hold +4.7 ps after global route and repair, **missed** | top 5 (placement 101cc90, tree and global route at the commit of `runs/top-route.rst`) |
-| Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 48.6 ps at FF, **missed** (ingress flops) | slice D, `signoff` |
+| Core clock, top | same | -22.3 ps after placement (ideal clocks); -96.4 ps after the clock tree and repair, hold +14.8 ps; -44.5 ps (TNS -1.9 ns) and hold +4.7 ps after global route and repair, **missed** | top 5 (placement 101cc90, tree and global route e9bd231; `runs/top-clock-tree.rst`, `runs/top-route.rst`) |
+| Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 48.6 ps at FF, **missed** (ingress flops); passes in the slice F trial (`signoff --only timing`: hold -9.7 ps at FF on one endpoint, but setup -23.2 ps and 61 slew pins on one placement buffer's nets, for want of an ECO round) | slice D, `signoff`; slice F (e9bd231) |
 | Slew | Liberty limits | six pins at 0.3216 ns against the FF library's 0.32 ns, **missed** | slice D, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
@@ -69,11 +69,13 @@ Closed in this state of the repository:
 Open, with the figure that stands:
 
 - Slice: hold at FF -27.1 ps and port skew 48.6 ps at the ingress flops, which clock about
-  80 ps after the registers' mean while their inputs run 387 ps of credit logic after a 400 ps input
-  budget. The ECO that mends hold on the routed database (-27.9 to +10.2 ps in a trial) stalls in
-  incremental detailed routing (DRT-1231, then a reroute of most of the block), so the signed-off
-  database is the routed one without ECO. The port skew needs the clock tree's ungated branch or the
-  ingress credit logic to change (`signoff/pending`).
+  80 ps after the registers' mean (`signoff/pending`). The clock stage now takes delay buffers off the
+  ungated branch until the latest port register is within 3% of the period, and the slice F trial
+  passes port skew in `signoff`'s timing groups with hold at -9.7 ps at FF, but its setup fell to
+  -23.2 ps and 61 pins exceed the slew limit on one placement buffer's nets (`runs/slice-F.rst`). The ECO round still fails in
+  incremental detailed routing: the router loses a pin's access where a routed wire ends on a pin
+  across the edge of one of its regions (DRT-1231). Its rework routes the first pass through but hits
+  the same fault in the third, so the ECO stays off by default (`ECO_REPAIR=0`).
 - Slice: at a release only the design's own bench counts, and there the mutant score is 25 of 30
   against 26, since the root gate's test-pin mutant shows only in the clock gate monitor bench.
 - Slice: six pins over the FF library's slew limit by 1.6 ps. The ECO's slew repair has not reached
@@ -83,6 +85,9 @@ Open, with the figure that stands:
   `signoff` run. Setup stands at -44.5 ps after global route, on SRAM write data, the solver's factor
   registers and a lane product; the stream register slices' clock gate enables missed by up to 45 ps at
   the tree stage. Global placement of the top still diverges and reverts to its best snapshot.
+- The committed clock stage builds the slice as the slice F trial did, with its port-register fix, so
+  a rebuild from a clean checkout does not give the signed-off slice D, whose figures this table
+  quotes and whose views the top reads.
 - Top: its size is 86,070 cells against 54,000 allowed (`signoff/pending`).
 - Flat timing across both levels and the whole design's idle power on a placed or routed top have not
   run (`signoff/pending`). The idle-power check starts its gate-level simulation with every flop at 0,
@@ -133,13 +138,14 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | `make test` | The test command, as CI runs it: tables, model, cases, `signoff` function checks and coverage of both levels, beside the slice through placement, early sign-off of both levels, floorplan and scan targets |
 | `make bench` | The ten testbench runs in Verilator, outside `signoff` |
 | `make opl_slice-place`, `make opl_top-place` | One level through placement; each stage writes a checkpoint under `build/LEVEL/` |
-| `make opl_slice-final`, `make opl_top-final` | One level through clock tree, routing, ECO and the final stage to GDS; the top reads the routed slice's views |
+| `make opl_slice-final`, `make opl_top-final` | One level through clock tree, global route (`6_groute.odb`), detailed route, ECO and the final stage to GDS; the top reads the routed slice's views |
 | `make handoff` | Hand-off views of both levels: LEF, Liberty per corner, GDS, netlist, SPEF and SDC under `build/LEVEL/handoff/` |
 | `make signoff` | Both levels from the RTL to GDS, `signoff` whole at each level, slice first, then the own checks (`make checks`) |
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
 
 `build/` is a work folder and is never committed. Set `NUM_THREADS` (placement and before, default 8)
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread counts; a run repeats
-exactly at a fixed count. CI (`.ci/run`, which calls `make test`) passed on a clean clone of ae3b9de: 12 passed, 0 failed, in
-24.5 minutes against an aim of 20. The top's function run (bench and mutants, 15 minutes on four cores)
-is the longest step, beside the slice's placement (14 minutes).
+exactly at a fixed count. CI (`.ci/run`, which calls `make test`) passed on a clean clone of e9bd231: 12 passed, 0 failed, in
+20.4 minutes against an aim of 20, on a machine that was running a global route and a slice's final
+stage beside it. Its four step groups run side by side, and the slice's placement (19 minutes) with its early
+sign-off is the longest, beside the top's function run (15 minutes).
