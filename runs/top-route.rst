@@ -45,3 +45,9 @@ Not done: detailed route, ECO, final stage, GDS and the whole ``signoff`` run of
 flat timing across both levels, which needs the top's routed netlist and SPEF. The next detailed
 route needs a session of its own with about 22 GB free, and its first pass should be read region by
 region (violation map and congestion report) before settings change.
+
+.. image:: opl_top_groute.png
+
+The top at global route, drawn by ``flow/image.py`` from ``6_groute.odb``: the four slices' abstracts
+west and east, the spine with the eight SRAMs and the logic between them, and the channel band across
+the middle. The picture shows cells and the power grid, since the global route has no wires yet.
