@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR = /tmp
 
-.PHONY: all test ci tables model cases bench slice top signoff handoff clean
+.PHONY: all test ci tables model cases bench bench8 slice top signoff handoff clean
 
 all: test
 
@@ -24,6 +24,15 @@ cases:
 
 bench:
 	bash tests/run_bench.sh
+
+# The same testbench on an 8-lane build, from a copy of the sizing package with LANES = 8.
+BENCH8_TESTS = workload slots reset_peak map_swap order stall core_reset skew caps resets full_scale
+bench8:
+	mkdir -p build/tb8
+	sed -E 's/^(  parameter int LANES = )16;/\18; /' rtl/opl_pkg.sv > build/tb8/opl_pkg.sv
+	grep -q '^  parameter int LANES = 8;' build/tb8/opl_pkg.sv
+	env PACKAGE=build/tb8/opl_pkg.sv DEFINES=+define+OPL_TB_LANES=8 CASES=tests/cases/lanes8 BUILD=build/tb8/verilator LOGS=build/tb8/logs \
+	  TESTS="$(BENCH8_TESTS)" bash tests/run_bench.sh
 
 # CI
 # Function checks of both levels, the slice through global placement, early sign-off of both
@@ -53,4 +62,4 @@ signoff: opl_slice-final opl_slice-handoff opl_top-final opl_top-handoff opl_top
 handoff: opl_slice-handoff opl_top-handoff
 
 clean:
-	rm -rf build/opl_slice build/opl_top build/tb
+	rm -rf build/opl_slice build/opl_top build/tb build/tb8

@@ -124,9 +124,14 @@ unless the row names another run.
      - At 8 lanes the record takes bits 36:19 and the lag is 5 windows. A
        stream that leads by a full window still has a negative gain margin
        at full rate at 8 lanes, which stays open for that variant.
-     - Open. The solver and slice unit testbenches have run at 8 lanes, and
-       the model checks the 8-lane record and attack span. The top-level
-       testbench has not yet run on an 8-lane build.
+     - ``make bench8``: the top-level testbench on an 8-lane build against
+       the model's 8-lane cases, 10 of 11 runs passing. ``test=full_scale``
+       holds window 2 at -32768 on both rails, and the store reads back
+       record 131,072 with the model's gain. ``test=reset_peak`` and
+       ``test=slots`` carry one-window peaks. ``test=order`` is a listed
+       miss: two-window bursts make gains late at 8 lanes, and limiting
+       around that breach is not conservative (run record "Testbench on an
+       8-lane build").
    * - R11
      - The shadow set alone is 512 + 168 + 24 + 24 + 2 = 730 flops, over
        the 700-flop chain limit, so one APB chain cannot hold it.

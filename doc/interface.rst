@@ -179,7 +179,10 @@ the rule. With the rule kept, windows close at least 128 cycles apart at full
 rate, which is what bounds the solver pass. A breach can lengthen passes past
 their bound and can make the record staging write a power alone (see "Record
 staging"), so the limiting of the windows around a breach is conservative
-rather than exact.
+rather than exact. That holds at 16 lanes only. At 8 lanes a burst of two
+windows by one antenna makes gains arrive after their window has started, so
+``gain_late`` is raised and the held gain can let windows around the breach
+exceed their caps.
 
 Every stream must carry the same number of samples per antenna between two
 ``tlast`` beats, and every antenna of a stream must be present in every

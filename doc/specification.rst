@@ -794,8 +794,15 @@ Test                Checks
                     after each reset.
 ==================  =========================================================
 
-The solver and slice unit testbenches have run at 8 lanes. The top-level
-testbench has not yet run on an 8-lane build, so R10 is open. The weight-1
+``make bench8`` runs the same testbench on an 8-lane build, against a copy
+of the sizing package with ``LANES`` = 8 and 8-lane cases from the model, and
+adds ``full_scale`` (every sample of a window at full scale, so the window
+sum is exactly 2^36 and the record 131,072). Ten of its eleven runs pass.
+``order`` fails at 8 lanes: with a lag of 5 windows, two-window bursts make
+gains arrive after their window has started, ``gain_late`` is raised, and the
+windows around the breach leave above their caps. This is an open item of the
+8-lane variant, beside the gain margin of a leading stream. The 8-lane build
+is not in CI, because of that miss. The weight-1
 case (S1) and the equal-weight case are also checked by the model's own
 tests. Flat timing (R9), the scan target check and the scan shift simulation
 (R11) are runs of the implementation flow. The design review lists which

@@ -40,8 +40,9 @@ module opl_tb;
   localparam int ST_SHADOW_VALID = 9;
   localparam int ST_CORE_LOADED = 10;
 
-  localparam int PASS_BOUND = 128;
-  localparam int PASS_CYCLES = 125;                  // every pass of the schedule, landing to last write-back
+  localparam int PASS_BOUND = 2048 / LANES;
+  localparam int PASS_CYCLES = LANES == 16 ? 125 : 233;  // landing to last write-back, every pass
+  localparam int WINDOW_BEATS = 8 * WIN;             // beats of one window on a stream
   localparam int POWER_TOLERANCE = 6;                // record units per antenna and window
   localparam real RESET_NS = 80.0;                   // minimum length of either reset
 
@@ -79,6 +80,7 @@ module opl_tb;
 
   // BENCH STATE
   string test;
+  string cases;                                      // case folder
   logic [31:0] shadow [64];                          // what the bench last wrote, by word address
   logic [31:0] status;
   logic [31:0] levels_lo;
@@ -776,10 +778,10 @@ module opl_tb;
     entry = start_slot(0);
 
     // 22 windows at full rate once the delay line is full
-    wait_beats(0, 1 + 16 * 128);
+    wait_beats(0, 1 + 8 * DELAY);
     for (int t = 0; t < 2; t++) begin
       if (t == 1)
-        idle_cycles(22 * 128);
+        idle_cycles(22 * WINDOW_BEATS);
       accepted[t] = 0;
       egress[t] = 0;
       for (int s = 0; s < 4; s++) begin
@@ -847,7 +849,7 @@ module opl_tb;
     entry = start_slot(0);
 
     // new map and caps in one commit, mid-traffic; a shadow write meanwhile is refused
-    wait_beats(0, 1 + 10 * 128);
+    wait_beats(0, 1 + 10 * WINDOW_BEATS);
     call(OP_CONFIGURE, 1);
     call(OP_WRITE, CMD, CMD_COMMIT);
     idle_cycles(400);
@@ -939,11 +941,11 @@ module opl_tb;
     longint spread;
     power_on(0, 200.0);
     entry = start_slot(0);
-    wait_beats(0, 1 + 18 * 128);
+    wait_beats(0, 1 + 18 * WINDOW_BEATS);
     sink_pattern[3] = PATTERN_STALLED;
     spread = 0;
     for (int t = 0; t < 100; t++) begin
-      idle_cycles(128);
+      idle_cycles(WINDOW_BEATS);
       most = stream_accepted[0];
       least = stream_accepted[0];
       for (int s = 1; s < 4; s++) begin
@@ -956,7 +958,7 @@ module opl_tb;
         spread = most - least;
     end
     $display("[cycle %0d] stall: ingress of the streams at most %0d beats apart", cycle, spread);
-    if (spread > 2 * 128)
+    if (spread > 2 * WINDOW_BEATS)
       fail($sformatf("stall: streams ran %0d beats apart, more than two windows", spread));
     call(OP_CAPTURE);
     call(OP_CHECK_LEVELS, 0);
@@ -967,6 +969,7 @@ module opl_tb;
 
   task automatic test_core_reset();
     int entry;
+    int stop;
     longint accepted;
     longint accepted_at [4];
     power_on(0, 200.0);
@@ -974,13 +977,15 @@ module opl_tb;
     // core reset alone in mid-traffic with a valid shadow: the core reloads by itself
     for (int round = 0; round < 2; round++) begin
       if (round == 0) begin
-        // Streams 1 to 3 stop at sample 1008 and stream 0 at 1000, half a window behind, so the
-        // reset finds them misaligned. Each stream then sends the rest of its run up to tlast.
+        // Streams 1 to 3 stop on the last window boundary at or before sample 1008 and stream 0 half
+        // a window behind, so the reset finds them misaligned. Each stream then sends the rest of its
+        // run up to tlast.
         for (int s = 0; s < 4; s++) begin
-          accepted_at[s] = stream_accepted[s] + 8 * (s == 0 ? 1000 : 1008);
-          stream_pause_beat[s] = 8 * (s == 0 ? 1000 : 1008);
+          stop = WIN * (1008 / WIN) - (s == 0 ? WIN / 2 : 0);
+          accepted_at[s] = stream_accepted[s] + 8 * stop;
+          stream_pause_beat[s] = 8 * stop;
           stream_pause_cycles[s] = 1000000;
-          stream_stale_beats[s] = s == 0 ? 37 + 64 : 37;
+          stream_stale_beats[s] = s == 0 ? 37 + 4 * WIN : 37;
         end
         entry = start_slot(0);
         for (int s = 0; s < 4; s++)
@@ -991,7 +996,7 @@ module opl_tb;
             fail($sformatf("stream %0d at %0d beats before the reset, expected %0d", s, stream_accepted[s], accepted_at[s]));
       end else begin
         entry = start_slot(2);
-        wait_beats(0, stream_accepted[0] + 5 * 128);
+        wait_beats(0, stream_accepted[0] + 5 * WINDOW_BEATS);
       end
       reset_pulse(0, RESET_NS, COMMAND_STALE);
       call(OP_READ, STATUS);
@@ -1071,6 +1076,18 @@ module opl_tb;
     end
   endtask
 
+  // Every slot runs under its own configuration, committed between slots.
+  task automatic test_full_scale();
+    power_on(0, 200.0);
+    for (int p = 0; p < int'(case_mem[2]); p++) begin
+      if (p > 0) begin
+        call(OP_CONFIGURE, p);
+        call(OP_COMMIT);
+      end
+      run_slot(p);
+    end
+  endtask
+
   task automatic test_resets();
     int entry;
     int span;
@@ -1086,7 +1103,7 @@ module opl_tb;
 
     // APB reset alone in mid-traffic, an access in the first cycle after it; the core keeps its set
     entry = start_slot(1);
-    wait_beats(0, stream_accepted[0] + 4 * 128);
+    wait_beats(0, stream_accepted[0] + 4 * WINDOW_BEATS);
     @(posedge apb_clk);
     #8.9;
     reset_pulse(1, RESET_NS, COMMAND_SYNC);
@@ -1105,7 +1122,7 @@ module opl_tb;
 
     // core reset alone in mid-traffic, an APB access in the first cycle after it
     entry = start_slot(2);
-    wait_beats(0, stream_accepted[0] + 6 * 128);
+    wait_beats(0, stream_accepted[0] + 6 * WINDOW_BEATS);
     reset_pulse(0, RESET_NS, COMMAND_SYNC);
     call(OP_READ, STATUS);
     commit_pending = 1'b1;
@@ -1236,9 +1253,11 @@ module opl_tb;
 
     test = "workload";
     void'($value$plusargs("test=%s", test));
-    $readmemh({"tests/cases/", test, ".hex"}, case_mem);
-    if (case_mem[0] != CASE_MAGIC || case_mem[1] != 32'd16) begin
-      fail($sformatf("tests/cases/%s.hex is missing or not a 16-lane case", test));
+    cases = "tests/cases";
+    void'($value$plusargs("cases=%s", cases));
+    $readmemh({cases, "/", test, ".hex"}, case_mem);
+    if (case_mem[0] != CASE_MAGIC || case_mem[1] != 32'(LANES)) begin
+      fail($sformatf("%s/%s.hex is missing or not a %0d-lane case", cases, test, LANES));
       finish();
     end
     $display("test %s, core clock %0.3f ns", test, period_ns);
@@ -1254,6 +1273,7 @@ module opl_tb;
       "skew": test_skew();
       "caps": test_caps();
       "resets": test_resets();
+      "full_scale": test_full_scale();
       default: fail($sformatf("unknown test %s", test));
     endcase
     idle_cycles(20);

@@ -54,9 +54,18 @@ package opl_tb_pkg;
   localparam int PATTERN_STALLED = 3;
   localparam int PATTERN_HALF = 4;                   // egress only, ready in about half the cycles
 
-  localparam int WIN = 16;
-  localparam int WIN_BITS = 4;
+  // SIZES
+  // The bench sizes itself from its own lane count, not from the design's package, because gate-level
+  // simulation compiles it against a netlist without that package. The 8-lane build sets OPL_TB_LANES.
+`ifdef OPL_TB_LANES
+  localparam int LANES = `OPL_TB_LANES;
+`else
+  localparam int LANES = 16;
+`endif
+  localparam int WIN = 256 / LANES;
+  localparam int WIN_BITS = $clog2(WIN);
   localparam int DELAY = 256;
+  localparam int RECORD_SHIFT = 32 + WIN_BITS - 18;  // record = window sum rounded to 18 bits
   localparam int UNITY = 8192;
   localparam int MAX_WINDOWS = 512;
   localparam int MAX_ERRORS_SHOWN = 40;
@@ -214,7 +223,7 @@ package opl_tb_pkg;
   function automatic int beat_antenna(int order, int b);
     case (order)
       ORDER_PERMUTED: return permutation((b / 8) % 8, b % 8);
-      ORDER_BURST: return (b % 256) / 32;
+      ORDER_BURST: return (b % (16 * WIN)) / (2 * WIN);
       ORDER_WINDOW_BURST: return (b % (8 * WIN)) / WIN;
       default: return b % 8;
     endcase
@@ -222,7 +231,7 @@ package opl_tb_pkg;
 
   function automatic int beat_sample(int order, int b);
     case (order)
-      ORDER_BURST: return 32 * (b / 256) + (b % 256) % 32;
+      ORDER_BURST: return 2 * WIN * (b / (16 * WIN)) + (b % (16 * WIN)) % (2 * WIN);
       ORDER_WINDOW_BURST: return WIN * (b / (8 * WIN)) + b % WIN;
       default: return b / 8;
     endcase

@@ -79,7 +79,7 @@ module opl_tb_sink #(
       energy[i] += longint'($signed(got_i)) * longint'($signed(got_i)) + longint'($signed(got_q)) * longint'($signed(got_q));
       if (d % WIN == WIN - 1 || c == samples - 1) begin
         if (d / WIN < MAX_WINDOWS)
-          egress_power[a][d / WIN] = int'((energy[i] + (64'd1 << 17)) >>> 18);
+          egress_power[a][d / WIN] = int'((energy[i] + (64'd1 << (RECORD_SHIFT - 1))) >>> RECORD_SHIFT);
         energy[i] = 0;
       end
     end

@@ -6,13 +6,16 @@ BUILD=${BUILD:-build/tb/verilator}
 LOGS=${LOGS:-build/tb/logs}
 TESTS=${TESTS:-"workload slots reset_peak map_swap order stall core_reset skew caps resets"}
 PERIOD_NS=${PERIOD_NS:-0.889}
+PACKAGE=${PACKAGE:-rtl/opl_pkg.sv}
+CASES=${CASES:-tests/cases}
+DEFINES=${DEFINES:-}
 
 # packages first, then the RTL, then the bench
-SOURCES="rtl/opl_pkg.sv rtl/opl_tables_pkg.sv $(ls rtl/*.sv | grep -v -e '/opl_pkg.sv$' -e '/opl_tables_pkg.sv$')
+SOURCES="$PACKAGE rtl/opl_tables_pkg.sv $(ls rtl/*.sv | grep -v -e '/opl_pkg.sv$' -e '/opl_tables_pkg.sv$')
   tb/opl_tb_pkg.sv tb/opl_tb_source.sv tb/opl_tb_sink.sv tb/opl_tb.sv tb/opl_tb_gate_monitor.sv"
 
 mkdir -p "$BUILD" "$LOGS"
-if ! verilator --binary --timing -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --top-module opl_tb \
+if ! verilator --binary --timing -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --top-module opl_tb $DEFINES \
      -Mdir "$BUILD" tb/models/*.v $SOURCES > $LOGS/build.log 2>&1; then
   grep -m 20 -E '%Error' $LOGS/build.log
   echo "build failed, see $LOGS/build.log"
@@ -30,7 +33,7 @@ for test in $TESTS; do
   esac
   log=$LOGS/$test.log
   start=$(date +%s.%N)
-  timeout 120 "$BUILD/Vopl_tb" +test=$test $extra +period_ns=$PERIOD_NS > "$log" 2>&1
+  timeout 120 "$BUILD/Vopl_tb" +test=$test +cases=$CASES $extra +period_ns=$PERIOD_NS > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
