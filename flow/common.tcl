@@ -47,6 +47,20 @@ proc corner_libs {tag} {
   return $libs
 }
 
+# ROUTING RESOURCES
+# ROUTING_ADJUSTMENT holds back one share of every layer, or gives one share per layer as pairs
+# (M2 0.45 M3 0.35 ...), so that global wires leave the pin layers to pin access.
+proc set_layer_adjustments {top_layer} {
+  set adjustments $::env(ROUTING_ADJUSTMENT)
+  if {[llength $adjustments] == 1} {
+    set_global_routing_layer_adjustment M2-$top_layer $adjustments
+    return
+  }
+  foreach {layer share} $adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
 # HARDENED SLICE
 # The top reads the slice by its abstract and one timing view per corner.
 set slice_view_dir [file dirname $build_dir]/opl_slice/views

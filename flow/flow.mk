@@ -35,7 +35,8 @@ opl_top_SYNTH := SYNTH_PERIOD_PS=889 SYNTH_VT="LVT RVT" SYNTH_GATE_MIN_FLOPS=8 \
 opl_top_FLOORPLAN := TOP_SPINE_DENSITY=56 TOP_CHANNEL_HEIGHT=12 TOP_CHANNEL_DENSITY=10 SPINE_SIDE_GAP=10 SPINE_BAND_MARGIN=10 MACRO_HALO=1.08 TOP_DENSITY_MAX=65
 opl_top_PDN :=
 opl_top_SCAN := SCAN_PLAN="core_clk 48 22 apb_clk 70 2" SCAN_MAX_CHAIN=$(SCAN_MAX_CHAIN) PLACE_DENSITY=0.7
-opl_top_PLACE := PLACE_DENSITY=0.75 PLACE_TIMING_DRIVEN=0 PLACE_LEGAL_REPAIR=1 PLACE_MAX_DISPLACEMENT="4000 800" MAX_ROUTING_LAYER=M7 ROUTING_ADJUSTMENT=0.25 SLVT_TARGET_PCT=26
+opl_top_PLACE := PLACE_DENSITY=0.66 PLACE_TIMING_DRIVEN=0 PLACE_LEGAL_REPAIR=1 PLACE_MAX_DISPLACEMENT="4000 800" MAX_ROUTING_LAYER=M7 \
+  ROUTING_ADJUSTMENT="M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15" SLVT_TARGET_PCT=26
 opl_top_PINS :=
 opl_top_VIEWS := $(FLOW_BUILD)/opl_slice/views/opl_slice.lef $(FLOW_BUILD)/opl_slice/views/opl_slice_slow.lib \
   $(FLOW_BUILD)/opl_slice/views/opl_slice_fast.lib $(FLOW_BUILD)/opl_slice/views/opl_slice_typ.lib
@@ -114,6 +115,11 @@ $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
 $(1)-scan: $$($(1)_DIR)/3_1_scan.odb
 $(1)-place: $$($(1)_DIR)/4_place.odb
 $(1)-cts: $$($(1)_DIR)/5_cts.odb
+
+# Cells by module, from a synthesis that keeps the hierarchy and writes no netlist.
+.PHONY: $(1)-size
+$(1)-size:
+	$$(call run_stage,$(1),size,SYNTH_BY_MODULE=1 RTL_FILES="$$($(1)_RTL)" $$($(1)_SYNTH),$(YOSYS) -c flow/synth.tcl)
 
 # Floorplan and scan targets, held against the placed design.
 $(1)-check: $$($(1)_DIR)/4_place.odb

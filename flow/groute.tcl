@@ -8,7 +8,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # GLOBAL ROUTE
 # The router stops with an error on any overflow left after its congestion iterations.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTING_ADJUSTMENT)
+set_layer_adjustments $top_layer
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/6_global_route_congestion.rpt
 estimate_parasitics -global_routing

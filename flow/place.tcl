@@ -12,7 +12,7 @@ check_supplies 0
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_layer_adjustments $::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
 # From the start, since the rough placement served only to order the chains. Timing-driven placement

@@ -44,6 +44,11 @@ set slang_args [list -D SYNTHESIS --ignore-assertions --top $design]
 if {$design eq "opl_top"} {
   lappend slang_args --blackboxed-module opl_slice
 }
+# SYNTH_BY_MODULE keeps the hierarchy and only reports the cells of each module, to see where the area goes.
+set by_module [expr {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE)}]
+if {$by_module} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
@@ -51,7 +56,7 @@ hierarchy -check -top $design
 # REGISTERS KEPT APART
 # Equal registers of lanes that are placed apart keep one flop each. Merged, a single flop would drive
 # the same cycle's logic in every lane across the spine. Yosys merges no two flops that both carry keep.
-if {[info exists ::env(SYNTH_KEEP_APART)]} {
+if {[info exists ::env(SYNTH_KEEP_APART)] && !$by_module} {
   yosys proc
   flatten
   foreach register $::env(SYNTH_KEEP_APART) {
@@ -61,8 +66,10 @@ if {[info exists ::env(SYNTH_KEEP_APART)]} {
 
 # GENERIC SYNTHESIS
 # Fast carry chains and Booth multipliers, and no ABC pass yet, so that the flops can be gated first.
-set synth_args [list -top $design -flatten -booth -noabc \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set synth_args [list -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+if {!$by_module} {
+  lappend synth_args -flatten
+}
 synth {*}$synth_args -run :fine
 synth {*}$synth_args -run fine:check
 opt_clean -purge
@@ -98,6 +105,10 @@ abc -D $period -constr $constraints {*}$lib_args {*}$dont_use_args \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 splitnets
 opt_clean -purge
+if {$by_module} {
+  tee -o $build_dir/reports/synth_by_module.txt stat {*}$lib_args -liberty $lib_dir/fakeram_256x64.lib
+  exit
+}
 
 # HARDENED SLICES
 # The slice instances lose the parameters that elaboration gave the black box, since the netlist reader
