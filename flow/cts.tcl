@@ -495,14 +495,32 @@ if {$design eq "opl_top"} {
   # pins whose select logic is long, and those paths missed setup by 173 ps. Each SRAM hangs four levels
   # above a leaf and is padded to 60 ps (SS) before the top's mean instead. Its write paths have more than
   # 300 ps of setup slack to give, and its read paths gain.
+  # A chain that starts beside the SRAM, far from the tap, adds more than 17 ps a buffer: in run top 6 the
+  # south banks came out 85 ps late. So one buffer goes in first, its delay is measured, and the second
+  # round adds as many buffers of that delay as still fit under the target.
   set top_latency [expr {[branch_latency $trunk_net] - 60.0}]
+  set first_arrival {}
   set sram_index 0
   foreach entry $detached {
     set pin [lindex $entry 0]
     set buffer_input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
-    set delay [expr {$top_latency - [mean_arrival [list $pin]]}]
-    if {$delay >= 17.0} {
-      pad_loads [$buffer_input getNet] [list $buffer_input] $delay sram_pad_$sram_index
+    set arrival [mean_arrival [list $pin]]
+    lappend first_arrival $arrival
+    if {$top_latency - $arrival >= 17.0} {
+      pad_loads [$buffer_input getNet] [list $buffer_input] 17.0 sram_pad_${sram_index}_first
+    }
+    incr sram_index
+  }
+  estimate_parasitics -placement
+  set sram_index 0
+  foreach entry $detached arrival $first_arrival {
+    set pin [lindex $entry 0]
+    set buffer_input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+    set padded [mean_arrival [list $pin]]
+    set step [expr {$padded - $arrival}]
+    if {$step > 1.0 && $top_latency - $padded >= $step} {
+      set count [expr {int(($top_latency - $padded) / $step)}]
+      pad_loads [$buffer_input getNet] [list $buffer_input] [expr {17.0 * $count}] sram_pad_$sram_index
     }
     incr sram_index
   }
