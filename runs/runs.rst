@@ -216,6 +216,33 @@ placed core.
      - 0
      - n/a
      - spine cells at 46% at the floorplan
+   * - top 6, placement trial
+     - opl_top, 3017ac5 RTL, flow of 136f70c with ABC's buffers removed at the floorplan
+     - placement; stopped, change left out
+     - -151.3
+     - -165,231
+     - n/a
+     - n/a
+     - n/a
+     - 7,119 buffers put back by repair
+   * - top 6
+     - opl_top, 3017ac5 RTL, flow of 623b774 (placer density 0.66, M2 and M3 held back), slice G's views
+     - global route and repair; detailed route stopped in its third pass
+     - -31.7
+     - -641
+     - -14.3
+     - 0
+     - 35,510 after pass 0, 6,671 after pass 1, 4,941 at 80% of pass 2
+     - spine cells at 69% of its free area
+   * - top 7
+     - opl_top, run top 6's placement, clock tree of bc63772 (SRAM chains in measured rounds)
+     - clock tree and repair; global route stopped in hold repair
+     - -75.1
+     - -24,311
+     - n/a
+     - n/a
+     - n/a
+     - SRAM clocks 547 to 573 ps, target 567
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -110,6 +110,95 @@ and its detailed route was not run. What it shows is that the spine needs fewer 
 86,070 cells against 54,000 allowed (``signoff/pending``), and the 16-lane solver alone is about
 47,000 of them.
 
+Run top 6: cells spread over the spine, global wires off M2 and M3
+------------------------------------------------------------------
+
+Run top 6 rebuilt the top from its floorplan with the flow of 623b774, against the views of the
+signed-off slice (run slice G, 355 ps of clock insertion at SS). The outline and the spine are those
+of run top 5 (444.9 x 271.1 um, 1.64:1, spine 109.5 um, cells at 56% of its free area). Two settings
+changed, both aimed at the local M2 to M4 faults of top 5's detailed route:
+
+- The placer's target density is 0.66 instead of 0.75, just above the spine's utilization as the
+  placer counts it (62.6%), so that cells fill the whole spine evenly instead of packing to 75% in
+  places.
+- The global router holds back 45% of M2, 35% of M3, 25% of M4 and 15% of M5 to M7, where it held
+  back 25% of every layer, so that long wires leave the pin layers to pin access.
+
+A first attempt also took ABC's 5,450 buffers out at the floorplan. Placement repair put 7,119 back,
+the design area came out 140 um2 larger, and setup after placement was -151 ps against -22 ps, so the
+attempt was stopped at placement and the change left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 5
+     - Top 6
+   * - Placement, WNS / TNS
+     - -22.3 / -166 ps
+     - -35.6 / -284 ps
+   * - Global route at placement, demand on M2 / M3
+     - 317,179 / 415,984
+     - 283,137 / 399,407
+   * - Clock tree and repair, WNS / TNS; hold buffers
+     - -96.4 / -16,254 ps (tree stage and its hold cells); 729
+     - -75.1 / -25,058 ps; 3,140
+   * - Global route before repair, WNS
+     - -154.9 ps
+     - -125.6 ps
+   * - Global route after repair, WNS / TNS / hold
+     - -44.5 / -1,884 / +4.7 ps
+     - -31.7 / -641 / -14.3 ps
+   * - Global route, usage of M2 / M3 / M4 (of the resource left)
+     - 48.2 / 47.8 / 38.2 %
+     - 57.9 / 51.7 / 42.3 %
+   * - Design area at global route (standard cells in the spine)
+     - 14,432 um2
+     - 14,592 um2
+   * - Detailed route, pass 0
+     - 65,700 violations, 66.7 min
+     - 35,510 violations, 43.8 min
+   * - Detailed route, pass 1
+     - 25,794 violations, 99.7 min
+     - 6,671 violations, 63.7 min, peak 27.3 GB
+
+The detailed route's first pass left half the violations of top 5 in two thirds of the time. Most
+of what is left is still on M2 (8,484 end-of-line keep-outs and 1,935 shorts after pass 0)::
+
+    Viol/Layer          M2     M3     M4     M5
+    EOL               1414    353    422     70
+    Metal Spacing      637   2952    945    598
+    Short             1935    829    910    944
+    eolKeepOut        8484   1204   1782    438
+
+The second pass brought that to 6,671 in 64 minutes (top 5: 25,794 in 100), at the pace at which the
+slice's own route converged. The third pass had reached 4,941 at 80% when it was stopped, to record this
+state, so the top still has no routed database; the route can start again from ``6_groute.odb``, whose guides
+are kept. If the next passes keep the pace of the slice's route, it needs about two more hours on
+eight threads; that is an estimate from the first two passes only.
+
+The hold miss at global route (-14.3 ps) is on the write data of bank 4's SRAM. A timing report of
+``6_groute.odb`` with placement-estimated wires reads -22.7 ps there at FF, with the SRAM clocked
+77 ps after the flop that drives it. The cause is in the clock tree stage: the SRAMs are meant to be
+clocked 60 ps before the registers' mean, but the four south banks came out about 85 ps after that
+target::
+
+    BALANCE srams: target 567 ps, SRAMs at 561 566 571 573 652 649 656 653 ps
+
+All eight taps sit on the ungated register branch, and the four south banks took six chain buffers
+each from the padding, which counts 17 ps a buffer. Those chains start beside the SRAM, far from the
+tap, and each buffer added more than that. The same four banks were late in run top 5 (631 ps
+against 556). The stage now pads each SRAM in two rounds: one buffer first, whose delay is
+measured, then as many buffers of that delay as fit under the target (bc63772). On run top 6's placement (trial top 7) every
+SRAM then arrives within 20 ps of the target::
+
+    BALANCE srams: target 567 ps, SRAMs at 561 566 571 552 550 547 553 551 ps
+    5_CTS: WNS -75.1 ps, TNS -24310.5 ps
+
+Trial top 7 then ran global route and repair on that tree, to see the SRAM hold at global route. It
+was stopped in its hold repair, unfinished, when this state was recorded, so the fix has no figure
+after the tree stage yet.
+
 Whole-design idle power on the global-route database
 ----------------------------------------------------
 
@@ -132,6 +221,7 @@ kernel stopped Verilator for memory beside the top's detailed route.
 
 .. image:: opl_top_groute.png
 
-The top at global route, drawn by ``flow/image.py`` from ``6_groute.odb``: the four slices' abstracts
+The top of run top 6 at global route, drawn by ``flow/image.py`` from ``6_groute.odb``: the four slices' abstracts
 west and east, the spine with the eight SRAMs and the logic between them, and the channel band across
-the middle. The picture shows cells and the power grid, since the global route has no wires yet.
+the middle. The picture shows cells and the power grid, since the global route has no wires yet. The
+cells now fill the spine evenly, where run top 5's placement left empty patches beside dense ones.

@@ -9,10 +9,11 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 ![The routed slice: eight delay-line SRAMs in two groups on the west edge, logic towards the pins on the east edge](runs/opl_slice_route.png)
 
 The design is **not signed off** as a whole. The slice (run slice G) passes `signoff` whole in both
-modes: `SIGNOFF PASS` (27 checks passed). The top is built through `make` to its global route (no overflow, -44.5 ps
-after repair), but its detailed route did not converge in the time it had (65,700 violations after
-the first pass, 25,794 after the second, on a spine filled to 68%), so the top has no routed
-database, GDS or whole `signoff` run yet (`runs/top-route.rst`).
+modes: `SIGNOFF PASS` (27 checks passed). The top is built through `make` to its global route (run
+top 6: no overflow, -31.7 ps and hold -14.3 ps after repair). Its detailed route, with the cells now
+spread over the spine, left 35,510 violations after the first pass (65,700 in run top 5) and
+6,671 after the second (25,794 in run top 5), and was stopped at 80% of its third pass (4,941) when
+this state was recorded, so the top has no routed database, GDS or whole `signoff` run yet (`runs/top-route.rst`).
 
 ## Targets and results
 
@@ -25,23 +26,23 @@ unextracted wires or on the SRAM's typical-only model.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +14.2 ps, hold +6.6 ps (sign-off, extracted, worst over SS, TT and FF) | slice G, `signoff` |
-| Core clock, top | same | -22.3 ps after placement (ideal clocks); -96.4 ps after the clock tree and repair, hold +14.8 ps; -44.5 ps (TNS -1.9 ns) and hold +4.7 ps after global route and repair, **missed**; detailed route stopped in its third pass (25,794 violations left) | top 5 (placement 101cc90, tree and global route e9bd231; `runs/top-clock-tree.rst`, `runs/top-route.rst`) |
+| Core clock, top | same | -35.6 ps after placement (ideal clocks); -75.1 ps after the clock tree and repair; -31.7 ps (TNS -0.64 ns) and hold -14.3 ps after global route and repair, **missed**; detailed route stopped (6,671 violations left after the second pass) | top 6 (flow of 623b774; `runs/top-route.rst`) |
 | Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 29.5 ps at FF, 27.0 ps at SS, 24.1 ps at TT (latest port register against the mean), passes at every corner | slice G, `signoff` |
 | Slew | Liberty limits | slice: no pin over its limit | slice G, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
 | Bisection step | at most 8 cycles | module 4, radio 8 | `checks/bisection` |
 | Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks | `checks/bank_read.tcl` on the synthesised top |
-| SLVT share | at most 28% of cells | slice 3.6% (routed, after 26 threshold swaps in the ECO), top 3.4% (placed) | slice G, top 4 |
+| SLVT share | at most 28% of cells | slice 3.6% (routed, after 26 threshold swaps in the ECO), top 7.2% (placed) | slice G, top 6 |
 | Slice utilization | 54% at the start | 54.0% floorplan, 61.4% routed | slice D, slice G |
-| Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 4 |
+| Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 592; every chain shifts | `checks/scan_shift` |
 | Idle power | at most 15% of full load | slice 6.05% (estimate, clock-tree database); whole design 8.94% (estimate: the top's global-route database with wires estimated from placement, the routed slice G with its SPEF) | `checks/idle_power` |
 | Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS | slice G, `signoff` |
 | Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G, `signoff` |
 | DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass | slice G, `signoff` |
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
-| Size, top | 36,000 planned in the limits, 54,000 allowed | 86,070 cells, **missed** | top 4 synthesis |
+| Size, top | 36,000 planned in the limits, 54,000 allowed | 86,070 cells, **missed**; the solver is 53% of them, its 16 lanes 27% (`runs/top-size.rst`) | top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%), 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20 | slice G `signoff`; top `signoff --only bench,mutants`, 363904d |
 | Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed); top not run whole | slice G |
@@ -72,21 +73,23 @@ Closed in this state of the repository:
   monitors, the exact pass length, pads under hold) or by the reason that it changes no output
   (`runs/mutants-survivors.rst`).
 - RTL freeze, declared below.
+- The top-level testbench runs on an 8-lane build as well (`make bench8`), with a full-scale window
+  whose record is exactly 131,072; review finding R10 has its run (one listed miss, below).
+- Cells by module (`make opl_top-size`, `runs/top-size.rst`) and a top placement that spreads the
+  spine's cells evenly (run top 6), which halved the detailed route's faults.
 
 Open, with the figure that stands:
 
-- Top: no routed database, GDS or whole `signoff` run. Its detailed route from the global route of run
-  top 5 left 65,700 violations after the first pass and 25,794 after the second (100 minutes for
-  that pass, 28 GB), local end-of-line, short and spacing faults on M2 to M4 in a spine whose cells
-  had grown to 68% of its free area; it was stopped in the third pass (`runs/top-route.rst`). A trial
-  with a 124.4 um spine (run top W: a 24.8 um channel, cells at 46% at the floorplan, placer density
-  0.60) lowered the global router's demand on M2 to M4 by 6 to 9 points and left 8 setup misses at
-  global route, but breaks the requirement of plain channels of at most 12 um, so it is not adopted.
-  With the top's outline about 1.6:1 and the slice's outline fixed, the spine cannot grow: the top's
-  logic must shrink (see RTL freeze).
-- Top: setup -44.5 ps at global route (run top 5), on SRAM write data, the solver's factor registers and
-  a lane product; the stream register slices' clock gate enables missed by up to 45 ps at the tree
-  stage. The ECO's threshold swaps are the top's planned repair after routing.
+- Top: no routed database, GDS or whole `signoff` run. Run top 6 places the cells evenly over the
+  spine (placer density 0.66 instead of 0.75) and keeps global wires off M2 and M3 (a larger share of
+  those layers held back). Its detailed route left 35,510 violations after the first pass in 44
+  minutes, where run top 5 left 65,700 in 67, and 6,671 after the second in 64 minutes (25,794 in
+  100); it was stopped in its third pass to record this state. The route needs a session of its own from `6_groute.odb` (`runs/top-route.rst`). The spine's cells
+  still take 69% of its free area at global route.
+- Top: setup -31.7 ps and hold -14.3 ps at global route (run top 6). The hold miss is on bank 4's SRAM
+  write data: the clock tree stage padded the four south banks' clocks 85 ps past their target. The
+  padding is now sized from a measured first buffer (bc63772), which puts every SRAM within 20 ps of
+  its target at the tree stage (trial top 7); the routed top has not been rebuilt with it.
 - Top: its size is 86,070 cells against 54,000 allowed (`signoff/pending`). That size is also what
   fills the spine.
 - Flat timing across both levels has not run: it needs the routed top (`signoff/pending`).
@@ -95,9 +98,10 @@ Open, with the figure that stands:
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
   start the project's own cell models held `apb_pready` high in APB reset; the same netlist passes
   `signoff`'s gate-level runs from random starts, so the fault is in those models.
-- The slice's abstract differs from the one that run top 5 was placed and routed against in the lower
-  edge of its obstructions (0.037 against 0.043 um); pins and outline are equal.
-- The 8-lane build has been tested only by the solver and slice unit benches, not at the top.
+- The 8-lane build runs the top-level testbench (`make bench8`, outside CI): 10 of 11 runs pass. The
+  `order` run fails, a listed miss of that variant: with a lag of 5 windows, two-window bursts make
+  gains late and the windows around the breach leave above their caps (`runs/bench-eight-lanes.rst`).
+  The 16-lane plan of record is not affected.
 
 ## RTL freeze
 
@@ -109,10 +113,13 @@ failing test, named in its commit.
 The results read so far call for no RTL change at the slice, which is signed off on the frozen RTL
 (run slice G); its hold and port-skew misses came from the clock tree's ungated branch and closed in
 the flow. The top's detailed route, stopped with 25,794 violations after two passes on a spine filled to 68%
-(run top 5), is a report that calls for one: the spine cannot grow within the required outline and
-channels, so the top's 86,070 cells must come down towards the 54,000 allowed. The 16-lane solver is
-about 47,000 of them; an 8-lane solver build exists but has been tested only by the solver and slice
-unit benches. That change is the next work, with that report as its reason. At the top's clock tree stage (run top 5), the fine clock gates of the stream
+(run top 5), was a report that called for one: the spine cannot grow within the required outline and
+channels. Run top 6 then spread the same cells over the whole spine and routed with half the
+violations, so the route itself no longer proves that the RTL must change. The size check still does:
+86,070 cells against 54,000. Cells by module (`runs/top-size.rst`) show the solver at 53% and its 16
+lanes at 27%; an 8-lane build would save about 12,600 cells and still miss, and it breaks the
+limiting around an order breach (`make bench8`). Reaching 54,000 needs a different solver datapath,
+which is not designed yet. At the top's clock tree stage (run top 5), the fine clock gates of the stream
 register slices take their enables from `egr*_tready` and `ing*_tvalid` through two gates and a long
 port wire, and miss setup by up to 45 ps, because a gate clocks about 100 ps before its registers. The
 flow can answer that (gate placement beside the ports, or no fine gate on those banks in synthesis),
