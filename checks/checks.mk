@@ -23,9 +23,9 @@ define expect_fail
 endef
 
 .PHONY: reset_xcheck-bad bank_read-bad vt_mix-bad clock_tree-bad scan_shift-bad idle_power-bad flat_timing-bad \
-  bisection-bad
+  bisection-bad scan_func-bad
 checks-bad: reset_xcheck-bad bank_read-bad vt_mix-bad clock_tree-bad scan_shift-bad idle_power-bad flat_timing-bad \
-  bisection-bad
+  bisection-bad scan_func-bad
 
 reset_xcheck-bad:
 	@mkdir -p $(CHECK_BAD)
@@ -70,6 +70,33 @@ bisection-bad:
 	$(call expect_fail,bisection_slow_step,checks/bisection --log $(CHECK_CASES)/bisection_slow_step.log)
 	$(call expect_fail,bisection_no_monitor,checks/bisection --log $(CHECK_CASES)/bisection_no_monitor.log)
 
+# The cases are a small top with four slices. The good case must pass, and each bad case changes one
+# connection: a scan input that also drives a D pin, a slice scan enable taken from a data input, and a
+# scan input left without a load.
+scan_func_case = env SCAN_FUNC_TOP_NETLIST=$(CHECK_CASES)/scan_func_$(1).v \
+  SCAN_FUNC_SLICE_NETLIST=$(CHECK_CASES)/scan_func_$(2).v SCAN_FUNC_SDC=$(CHECK_CASES)/scan_func_case.sdc \
+  SCAN_FUNC_REPORT_DIR=$(CHECK_BAD)/scan_func_$(3) $(STA) -no_init -no_splash -exit checks/scan_func.tcl
+
+define expect_reason
+	@grep -q '^CHECK FAIL: $(2)' $(CHECK_BAD)/$(1).log || \
+	  { echo "$(1) failed for another reason, see $(CHECK_BAD)/$(1).log"; exit 1; }
+endef
+
+scan_func-bad:
+	@mkdir -p $(CHECK_BAD)
+	@$(call scan_func_case,case_top,case_slice,good) > $(CHECK_BAD)/scan_func_good.log 2>&1; \
+	if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(CHECK_BAD)/scan_func_good.log)" = "CHECK PASS" ]; then \
+	  echo "scan_func passed its good case: $$(grep '^SCAN FUNC' $(CHECK_BAD)/scan_func_good.log)"; \
+	else \
+	  echo "scan_func failed its good case, see $(CHECK_BAD)/scan_func_good.log"; exit 1; \
+	fi
+	$(call expect_fail,scan_func_data_pin,$(call scan_func_case,data_pin_top,case_slice,data_pin))
+	$(call expect_reason,scan_func_data_pin,scan_in\[0\] reaches chain1_a_reg/D.* a functional data input)
+	$(call expect_fail,scan_func_free_enable,$(call scan_func_case,case_top,free_enable_slice,free_enable))
+	$(call expect_reason,scan_func_free_enable,scan_in\[3\] reaches u_slice0/held_reg/SI.* scan enable u_slice0/held_reg/SE is X)
+	$(call expect_fail,scan_func_no_load,$(call scan_func_case,no_load_top,case_slice,no_load))
+	$(call expect_reason,scan_func_no_load,scan_in ports that reach no scan data input: 1.* the first scan_in\[9\]$$)
+
 # FLAT TIMING
 # One timer session for each mode and corner, across both levels.
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
@@ -102,3 +129,10 @@ flat_timing-dry:
 .PHONY: bisection
 bisection:
 	checks/bisection --threads $(CHECK_THREADS) --work $(CHECK_WORK)/bisection
+
+# SCAN INPUTS IN FUNCTIONAL MODE
+# Every scan input must end on scan data inputs whose scan enable the functional-mode case analysis
+# holds at 0.
+.PHONY: scan_func
+scan_func:
+	env SCAN_FUNC_REPORT_DIR=$(CHECK_WORK)/scan_func $(STA) -no_init -no_splash -exit checks/scan_func.tcl

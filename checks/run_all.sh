@@ -65,6 +65,7 @@ check scan_shift_top checks/scan_shift --level opl_top
 check idle_power checks/idle_power --threads $NUM_THREADS
 check idle_power_top checks/idle_power --level opl_top --threads $NUM_THREADS
 check bisection checks/bisection --threads $NUM_THREADS
+check scan_func env SCAN_FUNC_REPORT_DIR=build/checks/scan_func sta -no_init -no_splash -exit checks/scan_func.tcl
 
 # Flat timing of both levels, one timer session for each mode and corner.
 for session in func_slow func_fast shift_slow shift_fast; do
