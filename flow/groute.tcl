@@ -61,6 +61,12 @@ if {$design eq "opl_top"} {
   reroute_repaired 6_repair_port_wires_congestion
 }
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Hold buffers are chosen against placement parasitics. Against the global route's, every buffer
+# re-routes its nets and searches the congestion map for neighbours, about 13 s a buffer on the top
+# (91 buffers in the first 20 minutes of run top 11's hold repair, 12 more in the next 70).
+# The repaired nets are routed again below, and the gate reads the global route's parasitics.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 reroute_repaired 6_repair_timing_congestion
 report_stage 6_global_route_repair
