@@ -126,3 +126,22 @@ Global route (flow/groute.tcl of e24ce67, eight threads)::
 
 Its hold repair was stopped with run top 9's, about 1 h 08 min into the stage; the stage wrote no
 database. Run top 10's tree checkpoint is the one that the next global route starts from.
+
+Run top 11: global route of b8c210b, stopped in its hold repair
+---------------------------------------------------------------
+
+Run top 11 is the global route of b8c210b (hold from ``scan_en`` left out) on run top 10's tree
+checkpoint. The make first ran the floorplan, grid and scan stages again, because run top 10 had been
+built under another build folder and the stamps hash the checkpoints' paths with their content. Their
+outputs were byte for byte those of run top 10 (``cmp``), and the place and tree stamps, hashed again
+under run top 10's folder, equalled the stored ones, so run top 10's placement and tree were stamped for
+this folder and kept.
+
+The setup repair repeated run top 10's to the picosecond (-9.4 ps, 12 endpoints). Without the
+scan-enable pins the hold repair started from 895 endpoints, the worst -29.3 ps on
+``g_slice[1].u_ingress.skid_data[55]``, but it ran at about 13 s a buffer: 91 buffers in its first 20
+minutes, then 15, 3 and 6 in three more passes over 70 minutes. A stack trace (gdb) showed every
+buffer in ``RepairHold::makeHoldDelay``, which updates the parasitics from the global route, re-routes
+the dirty nets and searches the congestion map for their neighbours. The run was stopped 2 h 12 min
+into the stage. The hold repair now chooses its buffers against placement parasitics, and the repaired
+nets are routed again afterwards as before (124b908).
