@@ -62,13 +62,17 @@ if {$design eq "opl_top"} {
 }
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# One pass of hold repair only. Against the global route's parasitics every buffer re-routes its nets
+# One pass of hold repair at the top. Against the global route's parasitics every buffer re-routes its nets
 # and searches the congestion map, about 13 s a buffer on the top: run top 11's first pass took 20
 # minutes for 91 buffers, and three more took 70 minutes for 24. Against placement parasitics (run top
 # 12) the repair saw 89 endpoints instead of 895, and the incremental route after it crashed in the
 # detailed placement. What one pass leaves is read again by the ECO stage on extracted parasitics,
 # whose threshold swaps slow such paths down.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_passes 1
+set hold_passes {}
+if {$design eq "opl_top"} {
+  set hold_passes {-max_passes 1}
+}
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 {*}$hold_passes
 reroute_repaired 6_repair_timing_congestion
 report_stage 6_global_route_repair
 
