@@ -7,7 +7,9 @@ opl_slice_THREADS ?= 6
 opl_top_THREADS ?= 8
 # The detailed route has threads of its own: the top's takes most of a working day at eight (run top 6
 # routed, 3 h 33 min for five passes) and runs alone, so it takes twelve of the machine's fifteen cores.
-opl_slice_ROUTE_THREADS ?= 6
+# The slice's took 2 h 06 min at six (slice G); it too runs alone, before the top can be placed on the
+# slice's views, so it takes twelve as well.
+opl_slice_ROUTE_THREADS ?= 12
 opl_top_ROUTE_THREADS ?= 12
 KLAYOUT ?= klayout
 asap7_dir := $(FLOW_HOME)/platforms/asap7
