@@ -114,6 +114,13 @@ set_input_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] $apb_scan_in
 set_input_delay {*}$apb_outside -min 0 $apb_scan_in
 set_output_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] $apb_scan_out
 set_output_delay {*}$apb_outside -min 0 $apb_scan_out
+# Functional mode only: no setup from the scan inputs; hold stays timed.
+if {$mode eq "func"} {
+  # In functional mode the case analysis above holds the scan enable low, and every scan input reaches
+  # only scan data pins of scan flops whose scan enable it holds low (proved on the netlists by the own
+  # check scan_func), so no functional capture follows a scan input.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # RESETS
 # Both resets assert asynchronously and reach only their synchronizers, which release them on their own
