@@ -145,3 +145,25 @@ buffer in ``RepairHold::makeHoldDelay``, which updates the parasitics from the g
 the dirty nets and searches the congestion map for their neighbours. The run was stopped 2 h 12 min
 into the stage. The hold repair now chooses its buffers against placement parasitics, and the repaired
 nets are routed again afterwards as before (124b908).
+
+Run top 12: hold buffers against placement parasitics, crashed
+--------------------------------------------------------------
+
+Run top 12 is the global route of 124b908 on the same tree checkpoint: the hold repair chose its
+buffers against placement parasitics. It saw 89 endpoints under the 15 ps margin instead of 895,
+inserted no buffer, and the incremental route of the repaired nets after it stopped on a segmentation
+fault in the detailed placement (``GlobalRouter::addDirtyNet``). The stage wrote no database.
+
+Run top 13: one pass of hold repair, ended with the machine
+-----------------------------------------------------------
+
+Run top 13 is the global route of 0440ccd on the same tree checkpoint: the hold repair reads the global
+route's parasitics again, and at the top it is bounded to its first pass (``-max_passes 1``), which in
+run top 11 took 20 minutes for 91 buffers; what it leaves goes to the ECO stage's threshold swaps on
+extracted parasitics. The slice keeps its unbounded repair. The setup repair gave -9.4 ps at 12
+endpoints once more; the hold pass was running on 895 endpoints when the machine was replaced, which
+ended the run and took the build folder with it: no database of runs top 10 to 13 is left.
+
+The top is therefore built again from synthesis (run top 14), on a slice built again from synthesis
+(run slice H, the flow of this commit, its detailed routes on twelve threads), with the top's
+functional-mode constraints no longer timing setup from the scan inputs (0d4a92a).
