@@ -297,6 +297,33 @@ placed core.
      - 0
      - n/a
      - 88,275 cells synthesised; port registers -42.5 to +30.0 ps off the mean at the tree stage
+   * - top 11
+     - run top 10's tree checkpoint, flow of b8c210b (no hold from ``scan_en`` at global route)
+     - global route and setup repair; hold repair stopped unfinished
+     - -9.4 (global route, after setup repair)
+     - -25.6 (global route)
+     - -29.3 (895 endpoints before the repair)
+     - 0
+     - n/a
+     - hold repair at about 13 s a buffer against the global route's parasitics: 115 buffers in 90 minutes
+   * - top 12
+     - run top 10's tree checkpoint, flow of 124b908 (hold buffers against placement parasitics)
+     - global route; crashed after the hold repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the repair saw 89 hold endpoints and inserted none; segmentation fault in the incremental route
+   * - top 13
+     - run top 10's tree checkpoint, flow of 0440ccd (one pass of hold repair at the top)
+     - global route and setup repair; ended with the machine during the hold pass
+     - -9.4 (global route, after setup repair)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - no database left; the top is built again from synthesis (run top 14)
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the
