@@ -49,8 +49,8 @@ $$($(1)_DIR)/5_cts.odb $$($(1)_DIR)/6_groute.odb $$($(1)_DIR)/6_route.odb $$($(1
   $$($(1)_DIR)/6_2_eco.odb $$($(1)_DIR)/6_final.odb: \
   NUM_THREADS = $$($(1)_THREADS)
 # The first ECO stage routes the slice again in detail, so it takes the route's threads too: at six it
-# took 3,823 s of run slice H's 6,890 s, and the slice's route gave the same database at twelve
-# threads as at six (run slice H's ECO input equals run slice G's to the cell).
+# took 3,823 s of run slice H's 6,890 s, and the slice's route at twelve threads led to the same
+# figures as at six (run slice H's ECO input, swaps and ECO passes equal run slice G's).
 $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb: NUM_THREADS = $$($(1)_ROUTE_THREADS)
 
 # ROUTE
