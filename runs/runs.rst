@@ -324,6 +324,15 @@ placed core.
      - 0
      - n/a
      - no database left; the top is built again from synthesis (run top 14)
+   * - slice H
+     - opl_slice, 3017ac5 RTL, flow of 471a2c3 on a clean build folder (detailed route on twelve threads)
+     - synthesis to GDS, hand-off views, ``signoff`` whole
+     - +14.2 (sign-off, SS)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 0
+     - 0 markers; DRC and LVS pass
+     - 45,506 cells; ``SIGNOFF PASS`` (28 passed), every figure of slice G again
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the
