@@ -62,18 +62,22 @@ if {$design eq "opl_top"} {
 }
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# One pass of hold repair at the top. Against the global route's parasitics every buffer re-routes its nets
-# and searches the congestion map, about 13 s a buffer on the top: run top 11's first pass took 20
-# minutes for 91 buffers, and three more took 70 minutes for 24. Against placement parasitics (run top
-# 12) the repair saw 89 endpoints instead of 895, and the incremental route after it crashed in the
-# detailed placement. What one pass leaves is read again by the ECO stage on extracted parasitics,
-# whose threshold swaps slow such paths down.
-set hold_passes {}
+# Hold repair at the slice only. Against the global route's parasitics every hold buffer re-routes its
+# nets and searches the congestion map for their neighbours (RepairHold::makeHoldDelay, then
+# GlobalRouter::updateDirtyRoutes and FastRouteCore::findNetsNearPosition in a stack trace): about 13 s
+# a buffer on the top in run top 11, and about 2 minutes a buffer in run top 14, whose one pass had
+# added 15 buffers for 940 endpoints after 35 minutes. Against placement parasitics (run top 12) the
+# repair saw 89 endpoints instead of 895, and the incremental route after it crashed in the detailed
+# placement. The top's hold misses at this stage are reported and go on to the detailed route, within
+# the gate below; the ECO stage reads them on extracted parasitics.
 if {$design eq "opl_top"} {
-  set hold_passes {-max_passes 1}
+  set hold_ends [sta::endpoint_violation_count min]
+  puts [format "HOLD AT GLOBAL ROUTE: %d endpoints, worst %.1f ps, not repaired at this stage" $hold_ends \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+} else {
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+  reroute_repaired 6_repair_timing_congestion
 }
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 {*}$hold_passes
-reroute_repaired 6_repair_timing_congestion
 report_stage 6_global_route_repair
 
 # ANTENNAS
