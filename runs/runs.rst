@@ -333,6 +333,15 @@ placed core.
      - 0
      - 0 markers; DRC and LVS pass
      - 45,506 cells; ``SIGNOFF PASS`` (28 passed), every figure of slice G again
+   * - top 14
+     - opl_top, 3017ac5 RTL, on slice H; flow of 1f944c2 to the tree, global route of 7508150 (no hold repair at the top), twelve route threads
+     - detailed route stopped in its seventh pass
+     - +0.1 (global route, after setup repair); -39.3 (tree)
+     - 0 (global route)
+     - -28.9 (global route, 218 endpoints, not repaired); +14.6 (tree)
+     - 0
+     - 524 violations after the sixth pass
+     - 88,275 cells synthesised; func setup no longer timed from the scan inputs
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

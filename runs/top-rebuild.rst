@@ -167,3 +167,62 @@ ended the run and took the build folder with it: no database of runs top 10 to 1
 The top is therefore built again from synthesis (run top 14), on a slice built again from synthesis
 (run slice H, the flow of this commit, its detailed routes on twelve threads), with the top's
 functional-mode constraints no longer timing setup from the scan inputs (0d4a92a).
+
+Run top 14: the top built again from synthesis
+----------------------------------------------
+
+Run top 14 builds the top from the committed files on a clean build folder, on the slice of run slice
+H: ``make opl_top-final`` with the flow of 1f944c2 to the tree stage, its global route then stopped and
+run again with the flow of 7508150 (below). Synthesis gives 88,275 cells, as in run top 10; the
+functional-mode constraints no longer time setup from the scan inputs (0d4a92a).
+
+Stage times: synth 65 s, floorplan 9 s, pdn 49 s, scan 38 s, place 666 s, cts 934 s, groute 1,165 s.
+
+Placement and tree repeat run top 10's figures, but for the total slack that the scan inputs no longer
+add::
+
+    4_LEGALIZED: WNS -41.7 ps, TNS -11490.6 ps
+    VT MIX: L 31127 R 56439 SL 5559, SLVT 6.0%
+    4_PLACE: WNS -9.9 ps, TNS -43.6 ps
+    PORT REGISTERS: 1112 of 1112 on a branch of their own
+    BALANCE slices: top at 657 ps, slices at 642 645 642 645 ps with 355.03638 ps inside
+    BALANCE srams: target 597 ps, SRAMs at 582 582 584 551 592 589 596 593 ps
+    5_CTS: WNS -39.3 ps, TNS -10052.2 ps       hold +14.6 ps (run top 10: -39.3 ps, -10068.4 ps, +14.6 ps)
+
+Global route, first try (flow of 1f944c2, one pass of hold repair at the top)::
+
+    6_GLOBAL_ROUTE: WNS -84.5 ps, TNS -36340.8 ps
+    PORT WIRES: 565 nets, 266 buffers
+    setup repair: 349 buffers, 1,660 cells resized, final WNS +0.1 ps
+    hold repair: 940 endpoints under the 15 ps margin, the worst -28.9 ps on g_slice[0].u_ingress.skid_data[55]
+
+The hold pass added 15 buffers in its first 35 minutes. A stack trace showed the same place as in run
+top 11 (``RepairHold::makeHoldDelay``, ``GlobalRouter::updateDirtyRoutes``,
+``FastRouteCore::findNetsNearPosition``). The stage was stopped, and the top's global route now
+repairs no hold (7508150): it reports the misses and passes them on within the gate of 100 ps; the
+slice keeps its repair. The global route ran again from the same tree checkpoint::
+
+    6_GLOBAL_ROUTE: WNS -84.5 ps, TNS -36340.8 ps      overflow 0 (H 0, V 0), 1,139,920 um
+    PORT WIRES: 565 nets, 266 buffers
+    HOLD AT GLOBAL ROUTE: 218 endpoints, worst -28.9 ps, not repaired at this stage
+    6_GLOBAL_ROUTE_REPAIR: WNS 0.1 ps, TNS 0.0 ps
+    GLOBAL ROUTE GATE: setup 0.1 ps, hold -28.9 ps, limit 100 ps
+
+Setup at global route is met (+0.1 ps; run top 10 read -9.4 ps, run top 9 +5.1 ps), with no overflow. The 218 hold endpoints are not repaired before the detailed route.
+
+The detailed route ran on twelve threads (run top 6's, on eight, in brackets)::
+
+    pass 0: 35,699 violations  (35,510)
+    pass 1:  7,588             (6,671)
+    pass 2:  6,395             (5,276)
+    pass 3:  1,016             (360)
+    pass 4:    645             (124, its last)
+    pass 5:    524
+
+It was stopped in its seventh pass, 1 h 58 min after it started, so that the state of the repository
+could be committed between runs; it wrote no database. It converges more slowly than run top 6's,
+whose placement differed (the port-wire buffers, the ungated stream slices and the new mesh came
+after it); where its markers lie was not read. Its next run starts from run top 14's global-route
+checkpoint (``6_groute.odb``), whose stamps are those of this run. The edit of ``flow/groute.tcl``
+also changed the slice's global-route stamp, so a plain ``make`` on a kept build folder first routes
+the slice again; the slice's views then decide by their content whether the top runs again.

@@ -8,39 +8,36 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 
 ![The routed slice: eight delay-line SRAMs in two groups on the west edge, logic towards the pins on the east edge](runs/opl_slice_route.png)
 
-The design is **not signed off** as a whole. The slice (run slice G) passes `signoff` whole in both
-modes: `SIGNOFF PASS` (27 checks passed), run again on the current tree with the same verdict. The last
-top that was routed and streamed to GDS is run top 6: `signoff` ran whole on it in both modes and gave
-**SIGNOFF FAIL** (20 checks passed; failed: crossings, routing, ir, drc, lvs, slack, clocks,
-electrical; size open; `runs/top-signoff.rst`). Its misses stand in `signoff/pending` with their
-figures: setup -43.9 ps and hold -13.2 ps at sign-off, 229 pins over the slew limit, port skew 62.1 ps
-against 44.45, 124 route markers with 17 shorts in LVS, IR drop of 9.1% (VDD) and 17.2% (VSS) against
-2%, and the size (`runs/top-route.rst`).
+The design is **not signed off** as a whole. The slice passes `signoff` whole in both modes: run
+slice H, built again from synthesis on a clean build folder with the flow of 471a2c3, gives
+`SIGNOFF PASS` (28 checks passed) and every figure of run slice G again (`runs/slice-H.rst`). The last
+top that `signoff` ran whole on is run top 6, which gave **SIGNOFF FAIL** (20 checks passed; failed:
+crossings, routing, ir, drc, lvs, slack, clocks, electrical; size open; `runs/top-signoff.rst`); its
+misses stand in `signoff/pending` with their figures.
 
-The flow now answers most of those misses, and the top is being rebuilt with it; the rebuilt top is not
-yet routed in detail, so no sign-off figure comes from it yet (`runs/top-rebuild.rst`):
-the M8/M9 grid is a dense mesh aligned to the bumps, which on run top 6's routed database gives 1.67%
-(VDD) and 1.74% (VSS) at sign-off's `ir` against 2% (`runs/top-power-grid.rst`); synthesis keeps the
-stream register slices between the ports and the slices ungated; the port registers get a clock branch
-of their own; the port wires are repaired once more on their own at global route; and the SRAM clock
-padding of bc63772 is in. Run top 9 (without the port registers' branch, with the egress data
-registers still gated) placed at WNS +0.3 ps with no overflow and reached its tree at -42.3 ps setup and
-+10.0 ps hold; run top 10 (the flow of e24ce67) placed at -9.9 ps with no overflow, reached its tree at
--39.3 ps setup and +14.6 ps hold with the port registers within -42.5 to +30.0 ps of the mean, and its
-global route had no overflow and repaired setup to -9.4 ps. Both global routes were stopped in their
-hold repair to end the working day; the worst hold endpoint of each was a scan-enable pin, which
-sign-off does not time for hold, and the global route stage now leaves hold from `scan_en` out, as the
-tree stage did. The top's next step is run top 10's global route from its tree checkpoint, its detailed
-route (run top 6's took 3 h 33 min at eight threads; the flow now gives it twelve), the ECO and final
-stages, and `signoff` whole.
+The top has been built again from synthesis on the slice of run slice H (run top 14, flow of
+7508150; `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh,
+ungated stream register slices, a clock branch of their own for the port registers, a second repair of
+the port wires at global route, the SRAM clock padding of bc63772, and no setup timed from the scan
+inputs in functional mode (0d4a92a, proved by the own check `scan_func`). Its placement and tree repeat run top 10's
+figures (placement -9.9 ps setup; tree -39.3 ps setup, +14.6 ps hold, the port registers on their own
+branch); its global route has no overflow and meets setup after repair (+0.1 ps), and leaves 218 hold
+endpoints (worst -28.9 ps) unrepaired, since the top's hold repair against the global route's
+parasitics took about two minutes a buffer and is no longer run at that stage (7508150). Its detailed
+route on twelve threads left 35,699, 7,588, 6,395, 1,016, 645 and 524 violations after its first six
+passes (of at most eight, 1 h 58 min) and was stopped in its seventh, unfinished, so that this state
+could be committed between runs; no sign-off figure comes from run top 14 yet. The top's next step is that detailed route from
+run top 14's global-route checkpoint, the ECO and final stages, and `signoff` whole.
 
-![The routed top: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
+![The routed top of run top 6: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
 
 ## Targets and results
 
 Figures come from the RTL of commit 3017ac5 (frozen) and the flow of the run that each row names. The
 slice that `signoff` judged is run slice G: the routed database of run slice F (flow of e9bd231)
-through the ECO stages of ead993d and the final stage of ee8cbe0 (`runs/slice-G.rst`). The top that
+through the ECO stages of ead993d and the final stage of ee8cbe0 (`runs/slice-G.rst`); run slice H,
+built again from synthesis with the flow of 471a2c3, gives the same figures at every stage and at
+sign-off (`runs/slice-H.rst`). The top that
 `signoff` judged is run top 6 routed: its tree and global route from the flow of 623b774, its
 detailed route, ECO and final stages from the flow of 18dcd84, and the sign-off configuration of that
 commit, which listed no clock-domain crossing yet (f3ccb7d lists them). The run table
@@ -49,9 +46,9 @@ unextracted wires or on the SRAM's typical-only model.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +14.2 ps, hold +6.6 ps (sign-off, extracted, worst over SS, TT and FF) | slice G, `signoff` |
+| Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +14.2 ps, hold +6.6 ps (sign-off, extracted, worst over SS, TT and FF) | slice G and slice H, `signoff` |
 | Core clock, top | same | setup -43.9 ps (func, SS) and hold -13.2 ps (func, FF) at sign-off, extracted, **missed**: 23 setup endpoints (the worst from `ing1_tvalid` to a fine clock gate's enable), 3 hold endpoints (bank 4's SRAM write data); the final stage read -54.2 and -13.2 ps | top 6 routed, `signoff` (`runs/top-route.rst`) |
-| Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 29.5 ps at FF, 27.0 ps at SS, 24.1 ps at TT (latest port register against the mean), passes at every corner | slice G, `signoff` |
+| Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 29.5 ps at FF, 27.0 ps at SS, 24.1 ps at TT (latest port register against the mean), passes at every corner | slice G and slice H, `signoff` |
 | Slew | Liberty limits | slice: no pin over its limit; top: 229 pins over at SS, **missed**, the worst 0.523 ns against 0.32 on the output buffers of `egr0_tdata`, driven from a slice pin over a long wire | slice G, top 6 routed, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
@@ -63,13 +60,13 @@ unextracted wires or on the SRAM's typical-only model.
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 592; every chain shifts | `checks/scan_shift` |
 | Idle power | at most 15% of full load | slice 5.87% (routed slice G); whole design 8.91% (routed top of run top 6 and routed slice G, each with its extracted SPEF; standard cells and clock, SRAMs apart) | `checks/idle_power` |
 | Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 9.07% (63.5 mV) on VDD and 17.19% (120 mV) on VSS, **missed** (one 1.6 um strap of each net every 25 um on M8 and M9); the bump-aligned mesh of f8d44f2 drawn over the same routed database gives 1.67% (11.7 mV) and 1.74% (12.2 mV), a trial, not a sign-off figure (`runs/top-power-grid.rst`) | slice G, top 6 routed, `signoff`; grid trial with `signoff run --only ir` |
-| Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G, `signoff` |
+| Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G and slice H, `signoff` |
 | DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 124 markers left by the router, 17 shorts in LVS, **missed**; sign-off's drc fails 7 rule items, all in that square | slice G, top 6 routed, `signoff` |
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
 | Size, top | 36,000 planned in the limits, 54,000 allowed | 86,070 cells synthesised, 80,529 counted by sign-off (buffers and ties aside), **missed**; the solver is 53% of them, its 16 lanes 27% (`runs/top-size.rst`) | top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%), 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20 | slice G `signoff`; top `signoff --only bench,mutants`, 363904d |
-| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed); top **SIGNOFF FAIL**: 20 passed, 8 failed (crossings, routing, ir, drc, lvs, slack, clocks, electrical), size open (`runs/top-signoff.rst`) | slice G, top 6 routed |
+| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slice H's, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20 | slice G and slice H `signoff`; top `signoff --only bench,mutants`, 363904d |
+| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top **SIGNOFF FAIL**: 20 passed, 8 failed (crossings, routing, ir, drc, lvs, slack, clocks, electrical), size open (`runs/top-signoff.rst`) | slice G, slice H, top 6 routed |
 
 ## Status
 
@@ -91,7 +88,11 @@ Closed in this state of the repository:
   taken off and the block is routed again from its guides (0 markers on the slice); then a second
   round of threshold swaps on the re-extracted result (`runs/slice-G.rst`).
 - Own checks, each seen to fail on its bad case: scan shift, four-state reset, bank read, Vt mix,
-  clock tree, idle power, bisection step and pass length, flat timing. The whole design's idle power is
+  clock tree, idle power, bisection step and pass length, flat timing, and scan inputs in functional
+  mode (`checks/scan_func.tcl`: every top `scan_in` port reaches only scan data pins of scan flops whose
+  scan enable the functional-mode case analysis holds low; on run top 6's netlists 72 ports and 72 such
+  pins, CHECK PASS). That proof stands behind the top's functional-mode exception that times no setup
+  from the scan inputs (hold stays timed). The whole design's idle power is
   8.91% against 15% on the routed top of run top 6 with slice G, both with their extracted SPEF.
 - Mutants: every survivor of both draws at both levels is answered, by a new test (clock gate
   monitors, the exact pass length, pads under hold) or by the reason that it changes no output
@@ -113,6 +114,10 @@ Closed in this state of the repository:
   and flat timing (figures in the table and in `runs/top-route.rst`).
 - The slice's `signoff` run was repeated on the current tree (bench and scripts of this commit): `SIGNOFF
   PASS`, 27 checks passed.
+- The slice rebuilds from the committed files alone: run slice H, from synthesis on a clean build
+  folder of a new machine (6,890 s of stages, the detailed route on twelve threads), repeats run slice
+  G's figures at every stage and passes `signoff` whole, `SIGNOFF PASS`, 28 checks passed, the record
+  check among them (`runs/slice-H.rst`).
 - The top's IR drop has its cause and a grid that meets the limit: the bump-aligned M8/M9 mesh with nine
   source points under each bump gives 1.67% (VDD) and 1.74% (VSS) against 2% at sign-off's `ir` on run
   top 6's routed database (`runs/top-power-grid.rst`), a trial until the rebuilt top is routed.
@@ -122,6 +127,12 @@ Closed in this state of the repository:
   what each change did (`runs/top-rebuild.rst`).
 
 Open, with the figure that stands:
+
+- The rebuilt top (run top 14) has no routed database yet: its detailed route was stopped unfinished in
+  its seventh pass, with 524 violations after the sixth (above); run top 6's route left 124 after five. Its hold misses at global route (218 endpoints, worst -28.9 ps) are not
+  repaired before the detailed route, and the top's ECO stage only swaps thresholds; whether the swaps
+  close them is read at its ECO stage. This is a weakness of the current flow: the top has no hold
+  buffer stage between the tree and sign-off.
 
 - Top timing at sign-off (run top 6 routed): setup -43.9 ps, 23 endpoints, the worst from the
   `ing*_tvalid` ports into the enables of fine clock gates, whose clocks arrive 183 ps before the port
@@ -238,7 +249,9 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
 
 `build/` is a work folder and is never committed. Set `NUM_THREADS` (placement and before, default 8)
-and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread counts; a run repeats
-exactly at a fixed count. CI (`.ci/run`, which calls `make test`) passed on a clean clone of dcd8efb with an empty HOME: 12 passed,
-0 failed, in about 22 minutes, beside the top's whole sign-off run. Its four step groups run side by side;
-the slice's placement (22 minutes under that load) with its early sign-off is the longest.
+and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
+counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
+`opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
+(`.ci/run`, which calls `make test`) passed on a clean clone of 1f944c2 with an empty HOME: 13 passed,
+0 failed, in about 15 minutes beside the top's global route. Its four step groups run side by side;
+the slice's placement with its early sign-off is the longest.
