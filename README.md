@@ -252,6 +252,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 1f944c2 with an empty HOME: 13 passed,
-0 failed, in about 15 minutes beside the top's global route. Its four step groups run side by side;
+(`.ci/run`, which calls `make test`) passed on a clean clone of 7508150 with an empty HOME: 13 passed,
+0 failed, in about 19 minutes beside the top's detailed route (later commits change only records and
+this file). Its four step groups run side by side;
 the slice's placement with its early sign-off is the longest.
