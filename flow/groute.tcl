@@ -70,7 +70,12 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # repair saw 89 endpoints instead of 895, and the incremental route after it crashed in the detailed
 # placement. The top's hold misses at this stage are reported and go on to the detailed route, within
 # the gate below; the ECO stage reads them on extracted parasitics.
+# At the top, the setup repair's new and resized cells are then legalised and their nets routed again
+# here, as the slice's are after its hold repair. Without that step (7508150), run top 15's detailed
+# route started from 459 overlapping cells, left 394 markers after eight passes, and its extraction
+# stopped on a wire between two overlapping cells (ODB-0390).
 if {$design eq "opl_top"} {
+  reroute_repaired 6_repair_setup_congestion
   set hold_ends [sta::endpoint_violation_count min]
   puts [format "HOLD AT GLOBAL ROUTE: %d endpoints, worst %.1f ps, not repaired at this stage" $hold_ends \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -94,7 +99,10 @@ if {$antenna_layers > 0} {
 }
 
 # GLOBAL ROUTE GATE
-# Detailed routing takes half the run, so it starts only from a global route that is close to closure.
+# Detailed routing takes half the run, so it starts only from a legal placement and from a global route
+# that is close to closure. check_placement stops the stage on any overlap or cell off its row.
+check_placement -verbose -report_file $build_dir/reports/6_groute_placement.rpt
+puts "GLOBAL ROUTE GATE: placement legal"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "GLOBAL ROUTE GATE: setup %.1f ps, hold %.1f ps, limit %s ps" $setup_slack $hold_slack \

@@ -342,6 +342,15 @@ placed core.
      - 0
      - 524 violations after the sixth pass
      - 88,275 cells synthesised; func setup no longer timed from the scan inputs
+   * - top 15
+     - opl_top, run top 14's global route (flow of 7508150), twelve route threads
+     - detailed route, eight passes; extraction stopped (ODB-0390)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 394 markers (155 shorts)
+     - 459 overlapping cells left by the global route's setup repair, which was not legalised at the top
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

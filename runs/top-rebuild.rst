@@ -226,3 +226,36 @@ after it); where its markers lie was not read. Its next run starts from run top 
 checkpoint (``6_groute.odb``), whose stamps are those of this run. The edit of ``flow/groute.tcl``
 also changed the slice's global-route stamp, so a plain ``make`` on a kept build folder first routes
 the slice again; the slice's views then decide by their content whether the top runs again.
+
+Run top 15: the detailed route of run top 14 to its end, and the overlaps behind it
+-----------------------------------------------------------------------------------
+
+Run top 15 routed run top 14's global-route checkpoint in detail (flow of 7508150, twelve threads,
+eight passes, ``make opl_top-final`` with the slice's views held as they were)::
+
+    pass 0: 35,699 violations   22.5 min
+    pass 1:  7,588              34.0 min
+    pass 2:  6,395              29.1 min
+    pass 3:  1,016              20.3 min
+    pass 4:    645               7.0 min
+    pass 5:    524               5.1 min
+    pass 6:    436               4.4 min
+    pass 7:    394               4.2 min     route stage 7,906 s, peak 28.3 GB
+    DETAILED ROUTE: 394 markers, antenna violations: 0
+
+The markers: 155 shorts, 107 metal spacing, 96 end-of-line keep-outs, 24 end-of-line spacing, 10 cut
+spacing, one cut short and one NS metal; 178 of them in the 20 um square x 220 to 240 um, y 100 to
+120 um of the spine, and 40 to 13 in each of the squares between x 200 and 260 um, y 180 and 260 um.
+
+The ECO stage's extraction then stopped::
+
+    [ERROR ODB-0390] order_wires failed: net _001771_, shorts to another term at wire point (263655 19251)
+
+The point lies where a scan flop (``u_sequencer.slice_count[2][3]``, x 262.332 to 263.682 um) and the
+buffer that it drives (``rebuffer14816``, from x 263.628 um) overlap by one site. ``check_placement``
+on the routed database reads 459 overlapping cells and 7 cells off their rows (``rebuffer14860`` and
+other repair buffers). The cause is in the global-route stage of 7508150: at the top the setup repair
+(349 buffers, 1,660 cells resized in run top 14) was followed by no legalisation, since that came only
+after the hold repair which 7508150 left out at the top. Run top 14's slower convergence (above) has
+the same cause. The global-route stage now legalises and routes again after the top's setup repair,
+and its gate stops on any ``check_placement`` failure before a detailed route can start (run top 16).
