@@ -259,3 +259,22 @@ other repair buffers). The cause is in the global-route stage of 7508150: at the
 after the hold repair which 7508150 left out at the top. Run top 14's slower convergence (above) has
 the same cause. The global-route stage now legalises and routes again after the top's setup repair,
 and its gate stops on any ``check_placement`` failure before a detailed route can start (run top 16).
+
+Probe: an ECO route that keeps the untouched wires
+--------------------------------------------------
+
+A hold-buffer stage for the top after its detailed route would need an ECO route far shorter than the
+top's whole route. A trial mode of the ECO stage (not committed) took off only the wires of the nets
+that the repair had touched and let the detailed route keep all others, and took the wire off any net
+that DRT-1231 named before starting the route again. It ran on run slice H's routed database at three
+threads, outside the build folder: the repair touched 17 nets (9 cells added or moved), and the
+router still swept the whole slice, as on a fresh route::
+
+    attempt 1: DRT-1231 on a scan-enable pin of an untouched flop, in the first pass after 22 min
+    attempt 2: pass 0 2,115 violations (38.0 min), pass 1 2,068 (35.9 min),
+               then DRT-1231 on a scan-data pin of another untouched flop
+    attempt 3: stopped by hand
+
+With every wire taken off (the committed mode), run slice H's whole ECO stage took 3,823 s at six
+threads and left no marker. Keeping the wires gave no shorter route and did not converge, so the mode
+was not kept, and the top still has no hold-buffer stage after its tree (a listed weakness).
