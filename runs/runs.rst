@@ -351,6 +351,15 @@ placed core.
      - n/a
      - 394 markers (155 shorts)
      - 459 overlapping cells left by the global route's setup repair, which was not legalised at the top
+   * - top 16
+     - opl_top, run top 14's tree; global route and later stages with the flow of 16e253c (setup repair legalised), twelve route threads
+     - global route to GDS: eight route passes, threshold-swap ECO, final stage, GDS
+     - -7.8 (final, SS); -55.5 (ECO input); -0.8 (global route)
+     - -29.9 (final)
+     - -58.3 (final, FF, every worst path from scan_en, which sign-off holds by case analysis); -28.9 (global route, 218 endpoints, not repaired)
+     - 0 (global route)
+     - 94 markers, 87 in one 20 um square of the spine
+     - 104,585 cells, SLVT 10.9%; bank read 3 cycles; clock tree and Vt checks pass
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -278,3 +278,59 @@ router still swept the whole slice, as on a fresh route::
 With every wire taken off (the committed mode), run slice H's whole ECO stage took 3,823 s at six
 threads and left no marker. Keeping the wires gave no shorter route and did not converge, so the mode
 was not kept, and the top still has no hold-buffer stage after its tree (a listed weakness).
+
+Run top 16: the top routed again, with its setup repair legalised
+-----------------------------------------------------------------
+
+Run top 16 ran the global route again from run top 14's tree checkpoint with the flow of 16e253c (the
+top's setup repair legalised and routed again, the placement checked at the gate), then the detailed
+route on twelve threads, the ECO stages and the final stage::
+
+    6_GLOBAL_ROUTE: WNS -84.5 ps, TNS -36340.8 ps
+    PORT WIRES: 565 nets, 266 buffers
+    HOLD AT GLOBAL ROUTE: 218 endpoints, worst -28.9 ps, not repaired at this stage
+    6_GLOBAL_ROUTE_REPAIR: WNS -0.8 ps, TNS -0.8 ps
+    GLOBAL ROUTE GATE: placement legal
+    GLOBAL ROUTE GATE: setup -0.8 ps, hold -28.9 ps, limit 100 ps       groute 1,379 s
+
+The detailed route (run top 15's, on the unlegalised placement, and run top 6's in brackets; the first
+two passes shared the machine with a CI run)::
+
+    pass 0: 34,865 violations   28.4 min     (35,699; 35,510)
+    pass 1:  6,952              40.4 min     (7,588; 6,671)
+    pass 2:  5,551              32.3 min     (6,395; 5,276)
+    pass 3:    608              20.0 min     (1,016; 360)
+    pass 4:    287               4.8 min     (645; 124, run top 6's last)
+    pass 5:    188               4.2 min     (524)
+    pass 6:    136               2.9 min     (436)
+    pass 7:     94               2.9 min     (394)      route stage 8,512 s, peak 28.1 GB
+
+Of the 94 markers, 36 are end-of-line keep-outs, 20 metal spacing, 18 shorts, 11 cut spacing, 8
+end-of-line spacing and one cut short; 87 lie in the 20 um square x 220 to 240 um, y 100 to 120 um of
+the spine, where run top 6 left 113 of its 124. Extraction of the routed database ran (58 s).
+
+The ECO stages swap thresholds only::
+
+    ECO INPUT: setup -55.5 ps, hold -58.3 ps, 162 slew misses, SLVT 10.9%
+    ECO THRESHOLDS: 187 cells faster, 345 slower, SLVT 10.9%
+    ECO RESULT: setup -7.8 ps, hold -58.3 ps, 160 slew misses                 (6_1_eco)
+    ECO THRESHOLDS: 7 cells faster, 1 slower, SLVT 10.9%
+    ECO RESULT: setup -7.8 ps, hold -58.3 ps, 160 slew misses                 (6_2_eco)
+    FINAL: setup -7.8 ps at slow, 155.9 ps at fast, hold -55.7 ps at slow, -58.3 ps at fast
+    VT MIX: L 29582 R 63576 SL 11426, SLVT 10.9%
+
+Stage times: groute 1,379 s, route 8,512 s, ECO extraction 58 s, ECO 217 s, second
+extraction 59 s, second ECO 201 s, final 233 s, GDS about 1 min.
+
+The final stage's worst hold paths all start at ``scan_en`` (-58.3 ps into ``core_leaf_rst_n[3]``,
+then ``cfg_weights`` registers): the flow's timing leaves the scan enable free so that shift paths get
+their repair, while sign-off holds it by case analysis in both modes, and the top's hold was not
+repaired after the tree at all (above). Which hold misses sign-off sees is read from its own run.
+
+Own checks on run top 16's final database, run one by one (``checks/run_all.sh`` whole was not run):
+``vt_mix`` CHECK PASS (top 104,585 cells, SLVT 10.93%; whole design 311,005 cells, 6.08%; top
+utilisation 88.6%), ``clock_tree`` CHECK PASS (core_clk 13,131 sinks, 184 gates, 24 levels, insertion
+535.1 to 710.1 ps; apb_clk 1,018 sinks, 97.3 to 129.4 ps), ``bank_read`` CHECK PASS (3 cycles for every
+bank, the farthest, bank 6, 154.2 um from its reader).
+
+The layout picture ``runs/opl_top_route.png`` is now run top 16's final database (``flow/image.py``).

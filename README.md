@@ -15,19 +15,21 @@ top that `signoff` ran whole on is run top 6, which gave **SIGNOFF FAIL** (20 ch
 crossings, routing, ir, drc, lvs, slack, clocks, electrical; size open; `runs/top-signoff.rst`); its
 misses stand in `signoff/pending` with their figures.
 
-The top has been built again from synthesis on the slice of run slice H (run top 14, flow of
-7508150; `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh,
+The top has been built again from synthesis on the slice of run slice H and routed (runs top 14 to
+16; `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh,
 ungated stream register slices, a clock branch of their own for the port registers, a second repair of
 the port wires at global route, the SRAM clock padding of bc63772, and no setup timed from the scan
-inputs in functional mode (0d4a92a, proved by the own check `scan_func`). Its placement and tree repeat run top 10's
-figures (placement -9.9 ps setup; tree -39.3 ps setup, +14.6 ps hold, the port registers on their own
-branch); its global route has no overflow and meets setup after repair (+0.1 ps), and leaves 218 hold
-endpoints (worst -28.9 ps) unrepaired, since the top's hold repair against the global route's
-parasitics took about two minutes a buffer and is no longer run at that stage (7508150). Its detailed
-route on twelve threads left 35,699, 7,588, 6,395, 1,016, 645 and 524 violations after its first six
-passes (of at most eight, 1 h 58 min) and was stopped in its seventh, unfinished, so that this state
-could be committed between runs; no sign-off figure comes from run top 14 yet. The top's next step is that detailed route from
-run top 14's global-route checkpoint, the ECO and final stages, and `signoff` whole.
+inputs in functional mode (0d4a92a, proved by the own check `scan_func`). Run top 15 routed run top
+14's global route to its end (394 markers), and its extraction then stopped on a wire between two
+overlapping cells: since 7508150 the top's setup repair at global route had not been legalised (459
+overlapping cells). With that step back and a placement check in the global route's gate (16e253c),
+run top 16 has a routed database, its final stage and GDS: global route with no overflow, setup -0.8
+ps after repair, 218 hold endpoints (worst -28.9 ps) not repaired; detailed route of eight passes on
+twelve threads, 94 markers left (87 of them in one 20 um square of the spine, as in run top 6); the
+threshold-swap ECO took setup from -55.5 to -7.8 ps; the final stage reads setup -7.8 ps at SS and hold
+-58.3 ps at FF in the flow's own timing, whose worst hold paths all start at `scan_en`, which the flow
+leaves free and sign-off holds by case analysis. The top's sign-off figures below are still those of
+run top 6 unless a row names run top 16; a whole `signoff` run of run top 16 is the next step.
 
 ![The routed top of run top 6: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
 
@@ -128,11 +130,15 @@ Closed in this state of the repository:
 
 Open, with the figure that stands:
 
-- The rebuilt top (run top 14) has no routed database yet: its detailed route was stopped unfinished in
-  its seventh pass, with 524 violations after the sixth (above); run top 6's route left 124 after five. Its hold misses at global route (218 endpoints, worst -28.9 ps) are not
-  repaired before the detailed route, and the top's ECO stage only swaps thresholds; whether the swaps
-  close them is read at its ECO stage. This is a weakness of the current flow: the top has no hold
-  buffer stage between the tree and sign-off.
+- The rebuilt top (run top 16) is routed and streamed to GDS, but `signoff` has not run whole on it:
+  the route of eight passes left 94 markers (87 in one 20 um square of the spine, as in run top 6),
+  and the final stage reads setup -7.8 ps at SS and hold -58.3 ps at FF in the flow's own timing
+  (the worst hold paths from `scan_en`, free in the flow and held by case analysis at sign-off). Its
+  hold misses at global route (218 endpoints, worst -28.9 ps) are not repaired before the detailed
+  route, and the top's ECO stage only swaps thresholds. This is a weakness of the current flow: the
+  top has no hold-buffer stage between the tree and sign-off. An ECO route that keeps the untouched
+  wires was tried on the slice and not kept (it swept the whole block and stopped twice on DRT-1231,
+  `runs/top-rebuild.rst`); a whole ECO route of the top takes about as long as its route.
 
 - Top timing at sign-off (run top 6 routed): setup -43.9 ps, 23 endpoints, the worst from the
   `ing*_tvalid` ports into the enables of fine clock gates, whose clocks arrive 183 ps before the port
@@ -252,7 +258,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 7508150 with an empty HOME: 13 passed,
-0 failed, in about 19 minutes beside the top's detailed route (later commits change only records and
-this file). Its four step groups run side by side;
+(`.ci/run`, which calls `make test`) passed on a clean clone of 684c217 with an empty HOME: 13 passed,
+0 failed, in about 12 minutes beside the top's detailed route (later commits change only records,
+`signoff/pending` and this file). Its four step groups run side by side;
 the slice's placement with its early sign-off is the longest.
