@@ -334,3 +334,17 @@ utilisation 88.6%), ``clock_tree`` CHECK PASS (core_clk 13,131 sinks, 184 gates,
 bank, the farthest, bank 6, 154.2 um from its reader).
 
 The layout picture ``runs/opl_top_route.png`` is now run top 16's final database (``flow/image.py``).
+
+Flat timing (own check ``checks/flat_timing.tcl``, one session per mode and corner, run top 16's final
+netlist and SPEF with slice H's in each slice, extracted parasitics, propagated clocks)::
+
+    FLAT TIMING func slow: setup -28.0 ps (84 failing), hold -21.7 ps (1 failing), ing* setup -28.0 hold 26.4 ps, egr* setup -10.4 hold 56.1 ps
+    FLAT TIMING func fast: setup 139.5 ps (0 failing), hold -28.9 ps (164 failing), ing* setup 139.5 hold -13.5 ps, egr* setup 158.5 hold 25.9 ps
+    FLAT TIMING shift slow: setup 131.6 ps (0 failing), hold -21.7 ps (1 failing)
+    FLAT TIMING shift fast: setup 523.7 ps (0 failing), hold -28.9 ps (137 failing)
+
+The worst setup path runs from ``ing1_tdata[14]`` into ``g_slice[1].u_ingress.out_data[14]``; the worst
+hold path from ``u_window_store.g_bank[0].u_bank.readback_data_valid`` into a multiplier register of
+solver lane 8 (-28.9 ps at FF, -21.7 ps at SS), then the slices' egress registers into the top's egress
+registers (``egr0_tdata[63]`` -22.6 ps and others): the hold misses that the global route left
+unrepaired.

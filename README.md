@@ -171,12 +171,14 @@ Open, with the figure that stands:
   though the drawn strap is one shape; this was read from its output and not tested further.
 - Top: its size is 80,529 cells at sign-off (86,070 synthesised) against 54,000 allowed (`signoff/pending`). That size is also what
   fills the spine.
-- Flat timing across both levels (own check, run top 6 routed with slice G's netlist and SPEF in each
-  slice): `func` at SS setup -83.5 ps at 41 endpoints, the worst seven from `scan_in` ports into the
-  slices' first scan flops, whose functional-mode budget of 355.6 ps leaves no room for the wire to
-  them, then `ing1_tvalid` -36.1 ps and `egr2_tdata[15]` -9.9 ps; `func` at FF hold -13.2 ps (bank
-  4's SRAM write data) and `ing0_tdata[53]` -7.8 ps; `shift` at FF hold -13.2 ps; `shift` at SS
-  passes (`signoff/pending`, `runs/top-signoff.rst`).
+- Flat timing across both levels (own check, run top 16's final database with slice H's netlist and
+  SPEF in each slice): `func` at SS setup -28.0 ps at 84 endpoints, the worst from `ing1_tdata[14]`
+  into the ingress register slice, `egr*` -10.4 ps; `func` at FF hold -28.9 ps at 164 endpoints, the
+  worst from bank 0's `readback_data_valid` into a solver lane's multiplier register, then the slices'
+  egress registers into the top's (-22.6 ps), `ing*` -13.5 ps; `shift` at FF hold -28.9 ps at 137;
+  `shift` at SS setup passes, hold -21.7 ps at one endpoint. The top's hold is not repaired after its
+  tree (above). Run top 6's figures were `func` SS setup -83.5 ps and FF hold -13.2 ps
+  (`signoff/pending`, `runs/top-rebuild.rst`).
 - At a release only the design's own bench counts, and there the slice's mutant score is 25 of 30
   (83.3%); the check passes.
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
