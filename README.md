@@ -55,8 +55,8 @@ unextracted wires or on the SRAM's typical-only model.
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
 | Bisection step | at most 8 cycles | module 4, radio 8 | `checks/bisection` |
-| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 152.9 um from its reader | `checks/bank_read.tcl` on the routed top (run top 6) |
-| SLVT share | at most 28% of cells | slice 3.6% (routed, after 26 threshold swaps in the ECO), top 12.9% of 104,110 (routed), whole design 6.7% of 310,530 | `checks/vt_mix.tcl`, slice G, top 6 routed |
+| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 154.2 um from its reader | `checks/bank_read.tcl` on the final top of run top 16 |
+| SLVT share | at most 28% of cells | slice 3.6% (routed, after 26 threshold swaps in the ECO), top 10.9% of 104,585 (final), whole design 6.1% of 311,005 | `checks/vt_mix.tcl`, slice H, top 16 final |
 | Slice utilization | 54% at the start | 54.0% floorplan, 61.4% routed | slice D, slice G |
 | Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 592; every chain shifts | `checks/scan_shift` |
@@ -127,6 +127,10 @@ Closed in this state of the repository:
   (synthesis keeps the stream register slices ungated), the port registers have a clock branch of their
   own, and the global route repairs the port wires on their own; runs top 8, 9 and 10 are recorded with
   what each change did (`runs/top-rebuild.rst`).
+- The top routes again to GDS from the committed flow (run top 16): the global route legalises the
+  top's setup repair and checks the placement before any detailed route (16e253c), after run top 15's
+  route had started from 459 overlapping cells; 94 markers after eight passes, final stage and GDS,
+  and the own checks vt_mix, clock_tree and bank_read pass on it (`runs/top-rebuild.rst`).
 
 Open, with the figure that stands:
 
