@@ -348,3 +348,21 @@ hold path from ``u_window_store.g_bank[0].u_bank.readback_data_valid`` into a mu
 solver lane 8 (-28.9 ps at FF, -21.7 ps at SS), then the slices' egress registers into the top's egress
 registers (``egr0_tdata[63]`` -22.6 ps and others): the hold misses that the global route left
 unrepaired.
+
+``signoff run signoff/opl_top.toml --only slack,electrical,clocks -j 9`` on run top 16's final database
+(its own ``--out``; not a sign-off, since the run is partial)::
+
+    OPEN  electrical   11 of 13 items passed, 492 s
+          slew/func/SS and slew/shift/SS: 160 pins over; worst _145202_/A1 0.3756 ns (at most 0.32)
+    FAIL  slack        35 of 43 items passed, 492 s
+          setup/func/SS: -0.036073 ns, ing1_tdata[14] to g_slice[1].u_ingress.out_data[14]$_DFF_P_/D; 164 of 29460 endpoints miss
+          hold/func/SS: -0.021673 ns, u_window_store.g_bank[0].u_bank.readback_data_valid$_SDFF_PN0_/QN to
+                        u_solver.g_lane[8].u_lane.u_multiplier.g_row[0].negative$_DFF_P_/SI; 1 of 28814 endpoints miss
+          hold/func/TT: -0.024688 ns, the same path; 3 endpoints
+          hold/func/FF: -0.028944 ns, the same path; 60 endpoints, 0.2771 ns in all
+          (shift mode: the same hold figures)
+          pending/output_setup/*: nothing fails under the pending row, which is removed
+
+Against run top 6's sign-off: setup -36.1 ps at 164 endpoints instead of -43.9 ps at 23, hold -28.9
+ps at 60 endpoints instead of -13.2 ps at 3, slew 160 pins at SS instead of 229 (worst 0.376 ns
+instead of 0.523), and the egress output setup now passes.
