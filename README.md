@@ -49,9 +49,9 @@ unextracted wires or on the SRAM's typical-only model.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +14.2 ps, hold +6.6 ps (sign-off, extracted, worst over SS, TT and FF) | slice G and slice H, `signoff` |
-| Core clock, top | same | setup -43.9 ps (func, SS) and hold -13.2 ps (func, FF) at sign-off, extracted, **missed**: 23 setup endpoints (the worst from `ing1_tvalid` to a fine clock gate's enable), 3 hold endpoints (bank 4's SRAM write data); the final stage read -54.2 and -13.2 ps | top 6 routed, `signoff` (`runs/top-route.rst`) |
+| Core clock, top | same | setup -36.1 ps (SS, 164 endpoints, the worst from `ing1_tdata[14]` into the ingress register slice) and hold -28.9 ps (FF, 60 endpoints, the worst from bank 0's `readback_data_valid` into a solver lane's scan data pin; -21.7 ps at SS) in both modes, extracted, **missed**; the top has no hold repair after its tree. Run top 6's were -43.9 and -13.2 ps | top 16 final, `signoff --only slack,electrical,clocks` (`runs/top-rebuild.rst`) |
 | Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 29.5 ps at FF, 27.0 ps at SS, 24.1 ps at TT (latest port register against the mean), passes at every corner | slice G and slice H, `signoff` |
-| Slew | Liberty limits | slice: no pin over its limit; top: 229 pins over at SS, **missed**, the worst 0.523 ns against 0.32 on the output buffers of `egr0_tdata`, driven from a slice pin over a long wire | slice G, top 6 routed, `signoff` |
+| Slew | Liberty limits | slice: no pin over its limit; top: 160 pins over at SS in both modes, **missed**, the worst 0.376 ns against 0.32; TT and FF pass (run top 6: 229 pins, worst 0.523 ns) | slice G and slice H, top 16 final, `signoff` (top: `--only electrical`) |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
 | Bisection step | at most 8 cycles | module 4, radio 8 | `checks/bisection` |
