@@ -366,3 +366,9 @@ unrepaired.
 Against run top 6's sign-off: setup -36.1 ps at 164 endpoints instead of -43.9 ps at 23, hold -28.9
 ps at 60 endpoints instead of -13.2 ps at 3, slew 160 pins at SS instead of 229 (worst 0.376 ns
 instead of 0.523), and the egress output setup now passes.
+
+    FAIL  clocks       16 of 18 items passed, 1070 s
+          pending/port_skew/*: nothing fails under the pending row opl_top:clocks:port_skew/*: remove the row
+          pending/slew/*: nothing fails under the pending row opl_top:clocks:slew/*: remove the row
+
+Port skew and clock slew, both missed by run top 6, pass on run top 16; their pending rows are removed.

@@ -153,11 +153,10 @@ Open, with the figure that stands:
 - Top: the whole `signoff` run gave SIGNOFF FAIL: 20 checks passed (rtl, equiv, gatesim, mutants,
   levels among them), size open, and 8 failed: crossings (no entries yet in that run's configuration;
   passes since f3ccb7d), slack, electrical, clocks, lvs, ir, routing and drc (`runs/top-signoff.rst`).
-- Top clocks: port skew 62.1 ps at SS and 48.9 ps at TT against 44.45 ps (141 of 873 port registers
-  at SS), and clock slew 63.2 ps against 60 ps at TT on seven of bank 4's entry registers (run top 6
-  routed). The port registers were the far leaves of the branch of all ungated registers; the tree stage
-  now gives them a branch of their own that the balance lines up with the others, and the leaf clusters
-  are at most 24 um across instead of 30. Neither has a routed result yet.
+- Top clocks: sign-off's clocks check on run top 16 (`--only slack,electrical,clocks`) finds no port
+  skew or clock slew miss, so those pending rows are removed; its only failures were those two rows
+  standing with nothing under them. Run top 6 had missed both (port skew 62.1 ps at SS, clock slew
+  63.2 ps at TT); the port registers' own clock branch and the 24 um leaf clusters came after it.
 - Top slew: 229 pins over the limit at SS (run top 6 routed), on the port wires of up to 280 um through
   the channel band, which read about twice the global route's estimate once extracted. The global route
   stage now repairs the 536 port nets once more on their own (150 um wire, 40% slew margin): 221 buffers
