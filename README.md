@@ -263,7 +263,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 684c217 with an empty HOME: 13 passed,
-0 failed, in about 12 minutes beside the top's detailed route (later commits change only records,
-`signoff/pending` and this file). Its four step groups run side by side;
+(`.ci/run`, which calls `make test`) passed on a clean clone of 8c020aa with an empty HOME: 13 passed,
+0 failed, in about 11 minutes (also on 684c217, beside the top's detailed route); the later commit
+changes only this file. Its four step groups run side by side;
 the slice's placement with its early sign-off is the longest.
