@@ -27,11 +27,14 @@ ECO_REPAIR ?= 1
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.
-# Its detailed route is capped at eight passes, so that a routed database and its GDS fit in one working
-# day: run top 6 took 50, 74, 51, 31 and 7 minutes for its first five at eight threads and left 35,510,
-# 6,671, 5,276, 360 and 124 markers, and the last passes, on a few hundred markers, take minutes. The
-# markers left stand in the route report and in sign-off's drc.
-opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=8
+# Its detailed route is capped at sixteen passes, so that a routed database and its GDS fit in one working
+# day: run top 16 took 28, 40, 32 and 20 minutes for its first four at twelve threads and then 5, 4, 3
+# and 3 minutes for passes five to eight, on 608 to 136 markers, and stopped at the old cap of eight
+# with 94. The markers left stand in the route report and in sign-off's drc.
+# The global route's settings for the top (flow/groute.tcl): padding in the squares of densest pins, the
+# clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
+opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
+  GROUTE_SLEW_MARGIN=30 TOP_HOLD_TARGET_PS=12
 opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=none
 
 # Stream files, with the layer map of the platform's KLayout technology. The SRAM has no layout.

@@ -128,10 +128,18 @@ proc apply_dont_use {} {
   set_dont_use [get_lib_cells $dont_use_cells]
 }
 
-proc load_stage {odb} {
+# The constraints count the port budgets from the register nearest the registers' mean clock arrival,
+# and that register is picked when the constraints are read. Read before any parasitics, the pick fell
+# on u_attack.finished (617 ps at SS on run top 16's final database), and with its extracted parasitics
+# on a bank register (655 ps), as sign-off picks it: ing1_tdata[14] read -1.9 ps in the first session
+# and -39.2 ps in the second, and sign-off read -36.1 ps. A stage that times wires therefore passes
+# with_constraints 0, loads its parasitics, and reads the constraints itself.
+proc load_stage {odb {with_constraints 1}} {
   read_db $odb
   read_timing_libs
-  read_constraints
+  if {$with_constraints} {
+    read_constraints
+  }
   set_parasitics_model
   apply_dont_use
 }

@@ -16,15 +16,17 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set stage $::env(ECO_STAGE)
 set route_mode $::env(ECO_ROUTE)
-load_stage $input
+load_stage $input 0
 set block [ord::get_db_block]
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # EXTRACTED TIMING
+# The constraints are read after the parasitics (flow/common.tcl, load_stage).
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+read_constraints
 report_stage ${stage}_input
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -1,7 +1,8 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/6_2_eco.odb
+# The constraints are read after the extracted parasitics, below (flow/common.tcl, load_stage).
+load_stage $build_dir/6_2_eco.odb 0
 set block [ord::get_db_block]
 
 # FILL
@@ -49,6 +50,7 @@ foreach corner {slow fast} {
   write_spef $build_dir/6_final_$corner.spef
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
+read_constraints
 
 # REPORTS
 proc corner_slack {corner kind} {

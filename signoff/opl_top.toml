@@ -66,6 +66,16 @@ scheme = "qualified"
 from = ["store_result", "capture_result"]
 reason = "core-side holding registers, written before the acknowledge rises and held until the request falls; the APB side takes them on the synchronised acknowledge"
 
+# In functional mode the constraints take no setup from the scan inputs (scan_en is held low there), so the
+# search counts each scan input that enters a slice as asynchronous. Inside the slice such a pin reaches
+# only the scan data pin of its chain's first flop, whose scan enable functional mode holds low; shift
+# mode times it against core_clk.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan inputs into the slices' chains: in functional mode scan_en is held low and the chains' first flops take their functional data, so nothing is captured from these pins; shift mode times them against core_clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
