@@ -372,3 +372,46 @@ instead of 0.523), and the egress output setup now passes.
           pending/slew/*: nothing fails under the pending row opl_top:clocks:slew/*: remove the row
 
 Port skew and clock slew, both missed by run top 6, pass on run top 16; their pending rows are removed.
+
+Run top 16: the whole sign-off run
+----------------------------------
+
+``signoff run signoff/opl_top.toml -j 8 --record`` on run top 16's final database (a copy of its build
+folder, given with ``-D build=``; configuration and pending list of f3c23c6, 3,318 s). The checks in the
+order in which they ended::
+
+    PASS  lock 0 s, design 88 s, placement 61 s, bench 91 s, structure 98 s, grid 111 s,
+          coverage 119 s, equiv 131 s, parasitics 637 s, corners 645 s, macros 702 s, power 829 s,
+          gatesim 971 s, exceptions 1316 s, constrained 1316 s, clocks 1316 s (16 of 16),
+          sdc 1317 s, mutants 2347 s, rtl 2705 s, levels, goals
+    OPEN  size         1 of 2 items passed, 38 s
+    FAIL  crossings    7 of 8 items passed, 140 s
+    OPEN  electrical   11 of 13 items passed, 637 s
+    OPEN  slack        35 of 42 items passed, 643 s
+    FAIL  ir           2 of 3 items passed, 1060 s
+    OPEN  lvs          6 of 7 items passed, 1105 s
+    FAIL  routing      4 of 23 items passed, 2458 s
+    OPEN  drc          3 of 6 items passed, 3318 s
+    SIGNOFF FAIL opl_top (not signed off): 21 passed; failed: crossings, routing, ir; open: size, drc,
+    lvs, slack, electrical
+
+- ir: the bump-aligned M8/M9 mesh meets the limit on the rebuilt top, routed: 1.67% (11.7 mV) on VDD and
+  1.69% (11.8 mV) on VSS against 2%, with the 180 source points of the bump array. The only failing
+  item was the pending row of run top 6 (9.07% and 17.19%) with nothing under it; the row is removed.
+- crossings: 48 crossings from ``scan_in`` ports into the slices' ``scan_in`` pins in functional mode,
+  where the constraints take no setup from the scan inputs, so the search counts them as
+  asynchronous. They are listed now as static (functional mode holds ``scan_en`` low and the chains'
+  first flops take their functional data); ``signoff run --only crossings`` on the same database is
+  recorded below.
+- routing: 16 shorts and 18 rule items, all at x 219 to 234 um, y 105 to 108 um, the strip of the
+  spine where the route left 87 of its 94 markers. The shorts had no pending row; ``opl_top:routing:shorts``
+  is added, and the rules row carries run top 16's figures.
+- lvs: 12 shorts, one of them to VDD, all from those markers. drc: 3 of 6 items fail (M4 and M5
+  spacing, V4 spacing) on 252 of 1,260 windows, at x 223 to 230 um, y 105 to 107 um.
+- slack and electrical: as in the partial run above (setup -36.1 ps, hold -28.9 ps, 160 slew pins at SS).
+
+``signoff run signoff/opl_top.toml --only crossings -j 1`` on the same database with the static entry
+for the scan inputs (its own ``--out``; partial, 160 s)::
+
+    PASS  crossings    9 of 9 items passed, 160 s
+          note: listed with a reason, and not verified: static/scan_in
