@@ -11,9 +11,12 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 The design is **not signed off** as a whole. The slice passes `signoff` whole in both modes: run
 slice H, built again from synthesis on a clean build folder with the flow of 471a2c3, gives
 `SIGNOFF PASS` (28 checks passed) and every figure of run slice G again (`runs/slice-H.rst`). The last
-top that `signoff` ran whole on is run top 6, which gave **SIGNOFF FAIL** (20 checks passed; failed:
-crossings, routing, ir, drc, lvs, slack, clocks, electrical; size open; `runs/top-signoff.rst`); its
-misses stand in `signoff/pending` with their figures.
+top that `signoff` ran whole on is run top 16, which gave **SIGNOFF FAIL** (21 checks passed; failed:
+crossings, routing, ir; open: size, drc, lvs, slack, electrical; `runs/top-rebuild.rst`): ir failed only
+on run top 6's stale pending row (the new mesh reads 1.67% and 1.69% against 2%), crossings only on the
+scan inputs into the slices, which the configuration now lists (`--only crossings` passes 9 of 9), and
+routing on 16 shorts in one strip of the spine, which had no pending row. Its misses stand in
+`signoff/pending` with their figures. Run top 6's whole run is in `runs/top-signoff.rst`.
 
 The top has been built again from synthesis on the slice of run slice H and routed (runs top 14 to
 16; `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh,
@@ -28,8 +31,8 @@ ps after repair, 218 hold endpoints (worst -28.9 ps) not repaired; detailed rout
 twelve threads, 94 markers left (87 of them in one 20 um square of the spine, as in run top 6); the
 threshold-swap ECO took setup from -55.5 to -7.8 ps; the final stage reads setup -7.8 ps at SS and hold
 -58.3 ps at FF in the flow's own timing, whose worst hold paths all start at `scan_en`, which the flow
-leaves free and sign-off holds by case analysis. The top's sign-off figures below are still those of
-run top 6 unless a row names run top 16; a whole `signoff` run of run top 16 is the next step.
+leaves free and sign-off holds by case analysis. The top's sign-off figures below are those of run top
+16's whole `signoff` run unless a row names another run.
 
 ![The routed top of run top 6: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
 
@@ -61,14 +64,14 @@ unextracted wires or on the SRAM's typical-only model.
 | Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 592; every chain shifts | `checks/scan_shift` |
 | Idle power | at most 15% of full load | slice 5.87% (routed slice G); whole design 8.91% (routed top of run top 6 and routed slice G, each with its extracted SPEF; standard cells and clock, SRAMs apart) | `checks/idle_power` |
-| Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 9.07% (63.5 mV) on VDD and 17.19% (120 mV) on VSS, **missed** (one 1.6 um strap of each net every 25 um on M8 and M9); the bump-aligned mesh of f8d44f2 drawn over the same routed database gives 1.67% (11.7 mV) and 1.74% (12.2 mV), a trial, not a sign-off figure (`runs/top-power-grid.rst`) | slice G, top 6 routed, `signoff`; grid trial with `signoff run --only ir` |
+| Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; top 16 final, `signoff` whole |
 | Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G and slice H, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 124 markers left by the router, 17 shorts in LVS, **missed**; sign-off's drc fails 7 rule items, all in that square | slice G, top 6 routed, `signoff` |
+| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 94 markers left by the router after eight passes, 87 in one strip of the spine; sign-off's routing finds 16 shorts and 18 rule items there, LVS 12 shorts, drc 3 of 6 items (252 of 1,260 windows), **missed** | slice G; top 16 final, `signoff` whole |
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
 | Size, top | 36,000 planned in the limits, 54,000 allowed | 86,070 cells synthesised, 80,529 counted by sign-off (buffers and ties aside), **missed**; the solver is 53% of them, its 16 lanes 27% (`runs/top-size.rst`) | top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slice H's, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20 | slice G and slice H `signoff`; top `signoff --only bench,mutants`, 363904d |
-| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top **SIGNOFF FAIL**: 20 passed, 8 failed (crossings, routing, ir, drc, lvs, slack, clocks, electrical), size open (`runs/top-signoff.rst`) | slice G, slice H, top 6 routed |
+| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top **SIGNOFF FAIL**: 21 passed, 3 failed (crossings, routing, ir), 5 open (size, drc, lvs, slack, electrical) (`runs/top-rebuild.rst`) | slice G, slice H, top 16 final (3,318 s) |
 
 ## Status
 
@@ -131,47 +134,32 @@ Closed in this state of the repository:
   top's setup repair and checks the placement before any detailed route (16e253c), after run top 15's
   route had started from 459 overlapping cells; 94 markers after eight passes, final stage and GDS,
   and the own checks vt_mix, clock_tree and bank_read pass on it (`runs/top-rebuild.rst`).
+- The top's IR drop meets its limit on the rebuilt, routed top: 1.67% on VDD and 1.69% on VSS against
+  2% in the whole `signoff` run of run top 16 (bump-aligned M8/M9 mesh, 180 source points). In
+  sign-off's network each length of M9 between two M8 crossings is joined only to the crossing north
+  of it, though the drawn strap is one shape; this was read from its output and not tested further.
+- Port skew and clock slew at the top pass at sign-off (run top 16), both missed by run top 6; the port
+  registers' own clock branch and the 24 um leaf clusters came after it.
 
 Open, with the figure that stands:
 
-- The rebuilt top (run top 16) is routed and streamed to GDS, but `signoff` has not run whole on it:
-  the route of eight passes left 94 markers (87 in one 20 um square of the spine, as in run top 6),
-  and the final stage reads setup -7.8 ps at SS and hold -58.3 ps at FF in the flow's own timing
-  (the worst hold paths from `scan_en`, free in the flow and held by case analysis at sign-off). Its
-  hold misses at global route (218 endpoints, worst -28.9 ps) are not repaired before the detailed
-  route, and the top's ECO stage only swaps thresholds. This is a weakness of the current flow: the
-  top has no hold-buffer stage between the tree and sign-off. An ECO route that keeps the untouched
-  wires was tried on the slice and not kept (it swept the whole block and stopped twice on DRT-1231,
-  `runs/top-rebuild.rst`); a whole ECO route of the top takes about as long as its route.
-
-- Top timing at sign-off (run top 6 routed): setup -43.9 ps, 23 endpoints, the worst from the
-  `ing*_tvalid` ports into the enables of fine clock gates, whose clocks arrive 183 ps before the port
-  budget's reference register; two solver lane products next (-20.7 and -19.1 ps in the final stage);
-  one egress output -2.1 ps. Hold -13.2 ps at FF on bank 4's SRAM write data, the SRAM clock padding
-  of run top 6's tree: with the padding of bc63772 the same placement reads +8.6 ps at global route
-  (trial top 7, not routed in detail).
-- Top: the whole `signoff` run gave SIGNOFF FAIL: 20 checks passed (rtl, equiv, gatesim, mutants,
-  levels among them), size open, and 8 failed: crossings (no entries yet in that run's configuration;
-  passes since f3ccb7d), slack, electrical, clocks, lvs, ir, routing and drc (`runs/top-signoff.rst`).
-- Top clocks: sign-off's clocks check on run top 16 (`--only slack,electrical,clocks`) finds no port
-  skew or clock slew miss, so those pending rows are removed; its only failures were those two rows
-  standing with nothing under them. Run top 6 had missed both (port skew 62.1 ps at SS, clock slew
-  63.2 ps at TT); the port registers' own clock branch and the 24 um leaf clusters came after it.
-- Top slew: 229 pins over the limit at SS (run top 6 routed), on the port wires of up to 280 um through
-  the channel band, which read about twice the global route's estimate once extracted. The global route
-  stage now repairs the 536 port nets once more on their own (150 um wire, 40% slew margin): 221 buffers
-  in run top 9, with no overflow. A cap on every net's wire put buffers into the band for the spine's own
-  wires and overflowed the band's entrance (run top 8), so it is not used. No routed result yet.
-- Top route: 124 markers, 113 of them in one 20 um square between banks 4 and 5 where 2,019 cells
-  stand; LVS finds 17 shorts there and between two egress buses. Sign-off's drc fails 7 of 10 items there.
-- Top IR drop: 9.07% on VDD and 17.19% on VSS against 2% at sign-off (run top 6 routed). The cause is
-  read from sign-off's own network: thin M8 and M9 straps (0.401 ohm per square, one 1.6 um strap of
-  each net every 25 um) and one source point per bump, from which the whole bump current walked up to
-  19 um along one M9 strap. The new mesh (2 um straps, a pair every 6.25 um, aligned to the bumps, nine
-  source points under each bump's pad) gives 1.67% and 1.74% on the same routed database
-  (`runs/top-power-grid.rst`); the rebuilt top's own sign-off run is still to come. In sign-off's
-  network each length of M9 between two M8 crossings is joined only to the crossing north of it,
-  though the drawn strap is one shape; this was read from its output and not tested further.
+- Top sign-off (run top 16, whole run): **SIGNOFF FAIL**, 21 checks passed; failed crossings (the scan
+  inputs into the slices, listed since c6dc63b: `--only crossings` passes 9 of 9), routing (16 shorts
+  without a pending row, now listed) and ir (only run top 6's stale row; removed); open size, drc, lvs,
+  slack and electrical (`runs/top-rebuild.rst`).
+- Top timing at sign-off (run top 16): setup -36.1 ps at SS, 164 endpoints, the worst from
+  `ing1_tdata[14]` into the ingress register slice; hold -28.9 ps at FF (60 endpoints), -21.7 ps at SS,
+  in both modes, from bank 0's `readback_data_valid` into a solver lane's scan data pin: the top has no
+  hold repair after its tree in run top 16's flow. The flow read the port paths 37 ps too early: the
+  constraints picked the port budgets' reference register before any parasitics were loaded (30146e3
+  reads them after the parasitics at global route, ECO and final; the clock tree stage still reads them
+  before).
+- Top slew: 160 pins over the limit at SS in both modes (run top 16), worst 0.376 ns against 0.32; TT
+  and FF pass. The top's ECO stage swaps thresholds only and adds no buffer.
+- Top route: 94 markers after eight passes (run top 16), 87 of them at x 218 to 234 um, y 102 to 108 um,
+  the 5 um squares of the top's densest signal pins (22.5 to 24.2 a square micron, a block of 219
+  AO32x1 and 47 OR4x1); sign-off's routing finds 16 shorts and 18 rule items there, LVS 12 shorts, drc 3
+  of 6 items. Three more markers lie between the clock ports and their neighbours on the south edge.
 - Top: its size is 80,529 cells at sign-off (86,070 synthesised) against 54,000 allowed (`signoff/pending`). That size is also what
   fills the spine.
 - Flat timing across both levels (own check, run top 16's final database with slice H's netlist and
