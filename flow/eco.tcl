@@ -27,6 +27,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 read_constraints
+# As at the tree and global route stages: the top's constraints hold the scan enable by case analysis in
+# both modes, so no hold check starts from it at sign-off. Left in, it was the worst hold of run top
+# 16's ECO input (-58.3 ps into core_leaf_rst_n[3]), which the threshold swaps then chased.
+if {$design eq "opl_top"} {
+  set_false_path -hold -from [get_ports scan_en]
+}
 report_stage ${stage}_input
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]

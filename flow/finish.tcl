@@ -51,6 +51,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
 read_constraints
+# As in the ECO stage: no hold check from the top's scan enable, which sign-off holds by case analysis.
+if {$design eq "opl_top"} {
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # REPORTS
 proc corner_slack {corner kind} {
