@@ -415,3 +415,77 @@ for the scan inputs (its own ``--out``; partial, 160 s)::
 
     PASS  crossings    9 of 9 items passed, 160 s
           note: listed with a reason, and not verified: static/scan_in
+
+Run top 17: padding in the densest pin squares, hold delay cells, port budgets read after the parasitics
+------------------------------------------------------------------------------------------------------
+
+Run top 17 starts from run top 14's tree (``5_cts.odb``, the same bytes: floorplan, grid, scan,
+placement and tree repeat exactly) with the flow of 30146e3 for the global route and detailed route,
+and of 97dfb36 for the ECO and final stages. What changed, each from a report of run top 16:
+
+- Port budgets. The constraints pick the port budgets' reference register when they are read, and every
+  stage read them before any parasitics. On run top 16's final database the pick fell on
+  ``u_attack.finished`` (617 ps at SS) with the constraints read first, and on a bank register (655 ps)
+  with them read after the SPEF, as sign-off reads them: ``ing1_tdata[14]`` read -1.9 ps in the first
+  session and -39.2 ps in the second (sign-off: -36.1 ps). The global route, ECO and final stages now
+  read the constraints after their parasitics; the tree stage still reads them before.
+- Pin density. The 94 markers of run top 16 lay, 87 of them, in x 218 to 234 um, y 102 to 108 um, where
+  219 AO32x1 and 47 OR4x1 stand side by side. Counted in 5 um squares, the eight squares over that strip
+  held the most signal pins of the top (22.5 to 24.2 per square micron against 21 or less elsewhere but
+  one). Cells in squares over 22.5 pins per square micron get one site of padding each side before the
+  global route: 8 squares, 978 cells.
+- Clock pins. Three markers lay between ``core_clk`` or ``apb_clk`` and their neighbours one M5 track
+  away on the south edge; the clock ports move to the nearest track with no pin within three tracks
+  (``core_clk`` from x 171.996 to 173.388 um, ``apb_clk`` from 220.572 to 220.428 um).
+- Slew. Run top 16's routed slews read up to 35% over the limit (432 ps against 320 ps, 162 pins in
+  the ECO input); the global route's slew repair takes a 30% margin at the top instead of 10%.
+- Hold. The top had no hold repair after the tree. The global route now lists the hold paths under 12 ps
+  with the setup slack of each input pin along them, puts one delay cell per path at the pin with the
+  most setup slack, and routes the new nets in one incremental route per round.
+- The detailed route's cap goes from eight to sixteen passes.
+
+Global route (1,905 s, eight threads)::
+
+    PIN DENSITY: 8 squares of 5.0 um over 22.5 pins/um2, 978 cells padded
+    6_GLOBAL_ROUTE: WNS -97.0 ps, TNS -44905.8 ps            (run top 16: -84.5 ps)
+    repair_design, 30% slew margin: 634 slew violations, 185 resized, 958 buffers in 499 nets
+    PORT WIRES: 565 nets, 158 buffers
+    repair_timing -setup: 2,380 endpoints, final -59.675 ps at 293 endpoints
+    HOLD AT GLOBAL ROUTE: 92 endpoints, worst -22.4 ps
+    HOLD ROUND 0: 416 paths within 12 ps, 416 delay cells, worst hold now 6.6 ps at 0 endpoints
+    HOLD ROUND 1: 19 paths within 12 ps, 19 delay cells, worst hold now 12.0 ps at 0 endpoints
+    HOLD DELAY CELLS: 435                                     (379 HB1, 49 HB2, 7 HB3)
+    6_GLOBAL_ROUTE_REPAIR: WNS -39.1 ps, TNS -713.5 ps
+    GLOBAL ROUTE GATE: placement legal
+    GLOBAL ROUTE GATE: setup -39.1 ps, hold 12.0 ps, limit 100 ps
+
+No overflow (40.2% of the resources used; M2 58.4%, M3 52.1%), 89% utilization. The worst setup path
+runs from ``ing1_tvalid`` through the port wire, the ``take`` gate of the stream register slice and a
+six-stage buffer tree into ``g_slice[1].u_ingress.skid_data[64]``, every cell on it SLVT.
+
+Detailed route (9,038 s, twelve threads, peak 28.1 GB), violations after each pass and its time::
+
+    35,019 (25 min)  6,854 (37)  5,712 (30)  452 (21)  160 (5.5)  41 (3)  30 (7.8)  30 (7.8)  0 (7.7)
+    DETAILED ROUTE: 0 markers, antenna violations: 0
+
+Run top 16 had 34,865 / 6,952 / 5,551 / 608 / 287 / 188 / 136 / 94 at the cap of eight passes.
+
+ECO and final stages (threshold swaps only at the top)::
+
+    ECO INPUT: setup -54.2 ps, hold -16.1 ps, 14 slew misses, SLVT 10.8%      (6_route, extracted)
+    ECO THRESHOLDS: 506 cells faster, 49 slower, SLVT 11.0%
+    ECO RESULT: setup -21.2 ps, hold -9.1 ps, 14 slew misses                  (6_1_eco)
+    ECO THRESHOLDS: 41 cells faster, 0 slower, SLVT 11.0%
+    ECO RESULT: setup -21.2 ps, hold -9.1 ps, 14 slew misses                  (6_2_eco)
+    FINAL: setup -21.2 ps at slow, 133.4 ps at fast, hold 13.7 ps at slow, -9.1 ps at fast
+    VT MIX: L 30233 R 63657 SL 11596, SLVT 11.0%
+
+Stage times: ECO extraction 67 s, ECO 218 s, second extraction 63 s, second ECO 196 s, final 265 s.
+The worst setup path is the ``ing1_tvalid`` path above; the worst hold paths at FF run from
+``ing1_tdata[18]`` and ``ing0_tdata[48]`` into the ingress skid registers (-9.1 and -5.1 ps). Of the
+14 slew pins the worst reads 367 ps against 320 (``_119518_/A2``). Against run top 16's ECO input:
+162 slew pins down to 14, and setup -55.5 against -54.2 ps, now read with sign-off's reference
+register. Run top 16's ECO input read hold -58.3 ps, all from ``scan_en``; the ECO stage no longer
+times hold from it, so run top 17's -16.1 ps is not the same measure.
+
+The layout picture ``runs/opl_top_route.png`` is now run top 17's final database (``flow/image.py``).
