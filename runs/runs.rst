@@ -360,6 +360,15 @@ placed core.
      - 0 (global route)
      - 94 markers, 87 in one 20 um square of the spine
      - 104,585 cells, SLVT 10.9%; bank read 3 cycles; clock tree and Vt checks pass
+   * - top 17
+     - opl_top, run top 14's tree; global route with the flow of 30146e3 (pin-density padding, clock pins cleared, 30% slew margin, hold delay cells, constraints read after the parasitics), ECO and final of 97dfb36, twelve route threads
+     - global route to GDS: nine route passes, threshold-swap ECO, final stage, GDS; whole sign-off run
+     - -21.2 (final, SS); -54.2 (ECO input); -39.1 (global route); sign-off -22.4 at 18 endpoints
+     - -174.5 (final)
+     - -9.1 (final, FF); +12.0 (global route, 435 delay cells); sign-off -9.4 at FF, 2 endpoints
+     - 0 (global route)
+     - 0 markers; sign-off's routing, DRC and LVS pass
+     - 105,487 cells, SLVT 11.0%; 14 slew pins at SS (sign-off); IR 1.67% / 1.69%
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

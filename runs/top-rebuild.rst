@@ -489,3 +489,38 @@ register. Run top 16's ECO input read hold -58.3 ps, all from ``scan_en``; the E
 times hold from it, so run top 17's -16.1 ps is not the same measure.
 
 The layout picture ``runs/opl_top_route.png`` is now run top 17's final database (``flow/image.py``).
+
+Run top 17: the whole sign-off run
+----------------------------------
+
+``signoff run signoff/opl_top.toml -j 14 --record`` on run top 17's final database (configuration and
+pending list of 97dfb36, with run top 16's rows; 2,552 s)::
+
+    PASS  lock, bench, design, structure, placement, grid, crossings (9 of 9), equiv, coverage,
+          gatesim, parasitics, macros, corners, power, mutants, ir (2 of 2), exceptions,
+          constrained, clocks (16 of 16), sdc, rtl, levels, goals
+    OPEN  size         1 of 2 items passed, 38 s
+    OPEN  electrical   7 of 13 items passed, 735 s
+    OPEN  slack        39 of 42 items passed, 745 s
+    FAIL  lvs          7 of 8 items passed, 1221 s
+          pending/shorts: nothing fails under the pending row opl_top:lvs:shorts: remove the row
+    FAIL  routing      6 of 8 items passed, 2154 s
+          pending/rules/*: nothing fails under the pending row opl_top:routing:rules/*: remove the row
+          pending/shorts: nothing fails under the pending row opl_top:routing:shorts: remove the row
+    FAIL  drc          3 of 4 items passed, 2552 s
+          pending/rule/*: nothing fails under the pending row opl_top:drc:rule/*: remove the row
+    SIGNOFF FAIL opl_top (not signed off): 23 passed; failed: routing, drc, lvs; open: size, slack,
+    electrical
+
+Routing, DRC (252 of 1,260 windows; 216,362 markers in the 17 rules that stock blocks break too, not
+judged) and LVS (metal and vias traced to the cells' pins) fail only on run top 16's pending rows, which
+are removed. What stays open:
+
+- slack: setup -22.4 ps at SS in functional mode, 18 of 29,460 endpoints (0.185 ns in all), the worst
+  from ``ing1_tvalid`` into ``g_slice[1].u_ingress.skid_data[64]``; hold -9.4 ps at FF in both modes,
+  2 of 28,814 endpoints (``ing1_tdata[18]`` and ``ing0_tdata[48]`` into the ingress skid registers).
+  SS and TT hold pass; shift-mode setup passes.
+- electrical: 14 slew pins at SS (worst 0.3671 ns on ``_119518_/A2``) and 2 at TT and FF (0.354 ns on
+  ``_085266_/B``), both modes, against 0.32 ns.
+- size: 82,392 cells against 54,000.
+- ir: 1.67% (11.7 mV) on VDD, 1.69% (11.8 mV) on VSS against 2%.
