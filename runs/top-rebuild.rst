@@ -524,3 +524,32 @@ are removed. What stays open:
   ``_085266_/B``), both modes, against 0.32 ns.
 - size: 82,392 cells against 54,000.
 - ir: 1.67% (11.7 mV) on VDD, 1.69% (11.8 mV) on VSS against 2%.
+
+The same whole run again with the pending list of this commit (run top 16's routing, DRC and LVS rows
+removed; 2,672 s)::
+
+    PASS  routing      6 of 6 items passed, 2334 s
+    PASS  lvs          7 of 7 items passed, 1242 s
+    PASS  drc          3 of 3 items passed, 2672 s
+    OPEN  size, electrical (7 of 13), slack (39 of 42), with the figures above
+    SIGNOFF OPEN opl_top (not signed off): 26 passed; open: size, slack, electrical
+
+Own checks on run top 17's final database, ``checks/run_all.sh`` whole (two threads): 13 passed, 3
+failed (flat timing in three of its four sessions)::
+
+    reset_xcheck, bank_read (3 cycles, farthest bank 6 at 154.2 um), vt_mix_slice (3.62%),
+    vt_mix_top (top 105,487 cells, SLVT 10.99%; design 311,907, 6.11%; utilization 88.66%),
+    clock_tree_slice, clock_tree_top (core_clk 13,131 sinks, 184 gates, 24 levels, 534.1 to 709.0 ps),
+    scan_shift_slice, scan_shift_top (24 chains, 0 failed), idle_power (slice 5.87%),
+    idle_power_top (whole design 11.12%), bisection (module 4, radio 8, pass 125 / 126 cycles),
+    scan_func: CHECK PASS
+    FLAT TIMING func slow: setup -17.1 ps (14 failing), hold 12.8 ps (0 failing), ing* setup -4.5 hold 13.1 ps, egr* setup 21.5 hold 31.1 ps
+    FLAT TIMING func fast: setup 152.9 ps (0 failing), hold -25.6 ps (103 failing), ing* setup 152.9 hold -25.6 ps, egr* setup 187.7 hold 5.2 ps
+    FLAT TIMING shift slow: setup 226.3 ps (0 failing), hold 13.7 ps (0 failing)
+    FLAT TIMING shift fast: setup 572.2 ps (0 failing), hold -9.5 ps (51 failing)
+
+The flat setup miss is a solver lane product (``u_solver.factor_mantissa[0]`` into lane 4's
+``s1_product[17]``, -17.1 ps), which sign-off's slack check does not list among its misses; the flat
+hold misses are the ingress skid registers (``ing1_tdata[18]`` -25.6 ps, 49 ``ing*`` ports) and the
+slices' egress registers into the top's (-9.5 ps). The flat check picks its port budgets' reference
+register in its own session (``u_window_store.g_bank[4].u_bank.entry_power_b[3][4]`` at FF).

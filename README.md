@@ -15,7 +15,9 @@ of run top 17 is routed with no marker left, and `signoff` run whole on it in bo
 checks, among them routing, DRC, LVS, IR drop, clocks, crossings, equivalence, gate-level simulation
 and mutants; three checks stay open, each with its row in `signoff/pending`: slack (setup -22.4 ps at
 SS on 18 endpoints, all behind the `ing*_tvalid` ports; hold -9.4 ps at FF on 2), electrical (14 slew
-pins at SS, 2 at TT and FF) and size (82,392 cells against 54,000). @@RERUN@@
+pins at SS, 2 at TT and FF) and size (82,392 cells against 54,000). With run top 16's stale pending
+rows removed, the whole run on the same database gives **SIGNOFF OPEN** (26 checks passed; open: size,
+slack, electrical; 2,672 s), which is not a sign-off: only `SIGNOFF PASS` is.
 
 The top has been built again from synthesis on the slice of run slice H (runs top 14 to 17;
 `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh, ungated
@@ -62,15 +64,15 @@ unextracted wires or on the SRAM's typical-only model.
 | Slice utilization | 54% at the start | 54.0% floorplan, 61.4% routed | slice D, slice G |
 | Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 592; every chain shifts | `checks/scan_shift` |
-| Idle power | at most 15% of full load | slice 5.87% (routed slice G); whole design 8.91% (routed top of run top 6 and routed slice G, each with its extracted SPEF; standard cells and clock, SRAMs apart) | `checks/idle_power` |
+| Idle power | at most 15% of full load | slice 5.87% (routed slice H); whole design 11.12% (routed top of run top 17 and routed slice H, each with its extracted SPEF; standard cells and clock, SRAMs apart; run top 6 with slice G read 8.91%) | `checks/idle_power`, run top 17 |
 | Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; top 16 and top 17 final, `signoff` whole |
 | Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G and slice H, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the detailed route, sign-off's routing (8 of 8 items once run top 16's rows are gone), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G; top 17 final, `signoff` whole |
+| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the detailed route, sign-off's routing (6 of 6 items once run top 16's rows are gone), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G; top 17 final, `signoff` whole |
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
 | Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 17, `signoff`; top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slice H's, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20 | slice G and slice H `signoff`; top `signoff --only bench,mutants`, 363904d |
-| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top: 23 checks passed, 3 open (size, slack, electrical), and routing, DRC and LVS failed only on run top 16's pending rows, since removed; @@RERUNROW@@ (`runs/top-rebuild.rst`) | slice G, slice H, top 17 final (2,552 s) |
+| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top: 23 checks passed, 3 open (size, slack, electrical), and routing, DRC and LVS failed only on run top 16's pending rows, since removed; the whole run again with the current pending list: **SIGNOFF OPEN**, 26 passed, 3 open (size, slack, electrical), 2,672 s (`runs/top-rebuild.rst`) | slice G, slice H, top 17 final (2,552 s) |
 
 ## Status
 
@@ -170,14 +172,16 @@ Open, with the figure that stands:
   figures stand from its own runs, and the slice has not been built again with the current flow.
 - Top: its size is 82,392 cells at sign-off (run top 17) against 54,000 allowed (`signoff/pending`). That size is also what
   fills the spine.
-- Flat timing across both levels (own check, run top 16's final database with slice H's netlist and
-  SPEF in each slice): `func` at SS setup -28.0 ps at 84 endpoints, the worst from `ing1_tdata[14]`
-  into the ingress register slice, `egr*` -10.4 ps; `func` at FF hold -28.9 ps at 164 endpoints, the
-  worst from bank 0's `readback_data_valid` into a solver lane's multiplier register, then the slices'
-  egress registers into the top's (-22.6 ps), `ing*` -13.5 ps; `shift` at FF hold -28.9 ps at 137;
-  `shift` at SS setup passes, hold -21.7 ps at one endpoint. The top's hold is not repaired after its
-  tree (above). Run top 6's figures were `func` SS setup -83.5 ps and FF hold -13.2 ps
-  (`signoff/pending`, `runs/top-rebuild.rst`).
+- Flat timing across both levels (own check, run top 17's final database with slice H's netlist and
+  SPEF in each slice, each mode and corner in a session of its own): `func` at SS setup -17.1 ps at 14
+  endpoints, the worst a solver lane product (`u_solver.factor_mantissa[0]` into lane 4's
+  `s1_product[17]`), `ing1_tvalid` -4.5 ps; `func` at FF hold -25.6 ps at 103 endpoints, the worst
+  `ing1_tdata[18]` and `ing0_tdata[48]` into the ingress skid registers (49 `ing*` ports miss hold),
+  then slice egress registers into the top's (-9.5 ps); `shift` at FF hold -9.5 ps at 51; `shift` at SS
+  passes. The flat check picks the port budgets' reference register in its own flat session
+  (`u_window_store.g_bank[4].u_bank.entry_power_b[3][4]` at FF), sign-off in its own on the slices'
+  views, and the flat check reads the ingress hold worse than sign-off's -9.4 ps at 2 endpoints. Run
+  top 16 read `func` SS setup -28.0 ps and FF hold -28.9 ps (`signoff/pending`, `runs/top-rebuild.rst`).
 - At a release only the design's own bench counts, and there the slice's mutant score is 25 of 30
   (83.3%); the check passes.
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
