@@ -517,7 +517,9 @@ judged) and LVS (metal and vias traced to the cells' pins) fail only on run top 
 are removed. What stays open:
 
 - slack: setup -22.4 ps at SS in functional mode, 18 of 29,460 endpoints (0.185 ns in all), the worst
-  from ``ing1_tvalid`` into ``g_slice[1].u_ingress.skid_data[64]``; hold -9.4 ps at FF in both modes,
+  from ``ing1_tvalid`` into ``g_slice[1].u_ingress.skid_data[64]``; of the 18, eight start at
+  ``ing1_tvalid``, one at ``ing3_tvalid``, and nine are solver lane products from
+  ``u_solver.factor_mantissa[0]`` and ``[17]`` (-17.1 ps into lane 4's ``s1_product[17]``); hold -9.4 ps at FF in both modes,
   2 of 28,814 endpoints (``ing1_tdata[18]`` and ``ing0_tdata[48]`` into the ingress skid registers).
   SS and TT hold pass; shift-mode setup passes.
 - electrical: 14 slew pins at SS (worst 0.3671 ns on ``_119518_/A2``) and 2 at TT and FF (0.354 ns on
@@ -549,7 +551,7 @@ failed (flat timing in three of its four sessions)::
     FLAT TIMING shift fast: setup 572.2 ps (0 failing), hold -9.5 ps (51 failing)
 
 The flat setup miss is a solver lane product (``u_solver.factor_mantissa[0]`` into lane 4's
-``s1_product[17]``, -17.1 ps), which sign-off's slack check does not list among its misses; the flat
+``s1_product[17]``, -17.1 ps), the same path and figure as in sign-off's slack check; the flat
 hold misses are the ingress skid registers (``ing1_tdata[18]`` -25.6 ps, 49 ``ing*`` ports) and the
 slices' egress registers into the top's (-9.5 ps). The flat check picks its port budgets' reference
 register in its own session (``u_window_store.g_bank[4].u_bank.entry_power_b[3][4]`` at FF).

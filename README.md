@@ -11,13 +11,14 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 The design is **not signed off** as a whole. The slice passes `signoff` whole in both modes: run
 slice H, built again from synthesis on a clean build folder with the flow of 471a2c3, gives
 `SIGNOFF PASS` (28 checks passed) and every figure of run slice G again (`runs/slice-H.rst`). The top
-of run top 17 is routed with no marker left, and `signoff` run whole on it in both modes passes 23
-checks, among them routing, DRC, LVS, IR drop, clocks, crossings, equivalence, gate-level simulation
-and mutants; three checks stay open, each with its row in `signoff/pending`: slack (setup -22.4 ps at
-SS on 18 endpoints, all behind the `ing*_tvalid` ports; hold -9.4 ps at FF on 2), electrical (14 slew
-pins at SS, 2 at TT and FF) and size (82,392 cells against 54,000). With run top 16's stale pending
-rows removed, the whole run on the same database gives **SIGNOFF OPEN** (26 checks passed; open: size,
-slack, electrical; 2,672 s), which is not a sign-off: only `SIGNOFF PASS` is.
+of run top 17 is routed with no marker left. The first whole `signoff` run on it, in both modes,
+passed 23 checks and failed routing, DRC and LVS only on run top 16's pending rows, which had nothing
+left under them; with those rows removed, the whole run on the same database gives **SIGNOFF OPEN**
+(26 checks passed, among them routing, DRC, LVS, IR drop, clocks, crossings, equivalence, gate-level
+simulation and mutants; 2,672 s), which is not a sign-off: only `SIGNOFF PASS` is. Three checks stay
+open, each with its row in `signoff/pending`: slack (setup -22.4 ps at SS on 18 endpoints, 9 behind
+the `ing*_tvalid` ports and 9 solver lane products; hold -9.4 ps at FF on 2), electrical (14 slew pins
+at SS, 2 at TT and FF) and size (82,392 cells against 54,000).
 
 The top has been built again from synthesis on the slice of run slice H (runs top 14 to 17;
 `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh, ungated
@@ -53,7 +54,7 @@ unextracted wires or on the SRAM's typical-only model.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +14.2 ps, hold +6.6 ps (sign-off, extracted, worst over SS, TT and FF) | slice G and slice H, `signoff` |
-| Core clock, top | same | setup -22.4 ps (SS, functional mode, 18 endpoints, all behind `ing1_tvalid`: the port fans out to the enables of 136 flops of the ingress register slice, every cell on the path SLVT) and hold -9.4 ps (FF, 2 endpoints, `ing1_tdata[18]` and `ing0_tdata[48]` into the skid registers) in both modes, extracted, **missed**; SS and TT hold and shift-mode setup pass. Run top 16's were -36.1 and -28.9 ps | top 17 final, `signoff` whole (`runs/top-rebuild.rst`) |
+| Core clock, top | same | setup -22.4 ps (SS, functional mode, 18 endpoints: 9 behind `ing1_tvalid` and `ing3_tvalid`, whose port fans out to the enables of 136 flops of the ingress register slice, every cell on the path SLVT, and 9 solver lane products from `u_solver.factor_mantissa`, the worst -17.1 ps) and hold -9.4 ps (FF, 2 endpoints, `ing1_tdata[18]` and `ing0_tdata[48]` into the skid registers) in both modes, extracted, **missed**; SS and TT hold and shift-mode setup pass. Run top 16's were -36.1 and -28.9 ps | top 17 final, `signoff` whole (`runs/top-rebuild.rst`) |
 | Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 29.5 ps at FF, 27.0 ps at SS, 24.1 ps at TT (latest port register against the mean), passes at every corner | slice G and slice H, `signoff` |
 | Slew | Liberty limits | slice: no pin over its limit; top: 14 pins over at SS and 2 at TT and FF in both modes, **missed**, the worst 0.367 ns at SS and 0.354 ns at TT and FF against 0.32 (run top 16: 160 pins at SS) | slice G and slice H, top 17 final, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
@@ -154,7 +155,10 @@ Open, with the figure that stands:
 - Top sign-off (run top 17, whole run): slack, electrical and size stay open, each with its row in
   `signoff/pending`; no check fails beyond those rows once run top 16's stale rows are gone. The top is
   not signed off.
-- Top setup: -22.4 ps at SS on 18 endpoints, all behind `ing1_tvalid`. The stream register slice
+- Top setup: -22.4 ps at SS on 18 endpoints. Nine are solver lane products from
+  `u_solver.factor_mantissa[0]` and `[17]`, which fan out to every lane (-17.1 ps into lane 4's
+  `s1_product[17]`, the flow's final stage read the same path at -7.8 ps in run top 16). Nine lie
+  behind `ing1_tvalid` (eight) and `ing3_tvalid` (one), the worst -22.4 ps. The stream register slice
   loads its skid and output registers under an enable that contains `take = in_valid & in_ready`, so
   each `ing*_tvalid` port drives the enables of 136 flops after a port wire of about 170 um, through a
   six-stage buffer tree whose cells are all SLVT already. The RTL change that takes the port out of
