@@ -120,6 +120,10 @@ Closed in this state of the repository:
   and flat timing (figures in the table and in `runs/top-route.rst`).
 - The slice's `signoff` run was repeated on the current tree (bench and scripts of this commit): `SIGNOFF
   PASS`, 27 checks passed.
+- The own checks ran whole on run top 17 with slice H (`checks/run_all.sh`, `runs/top-rebuild.rst`): 13
+  pass, among them scan shift through every chain of both levels (the slice's from its own scan-stage
+  checkpoint), four-state reset, bank read, Vt mix, clock trees, idle power (whole design 11.12%),
+  bisection and scan inputs in functional mode; flat timing fails in three of its four sessions (Open).
 - The slice rebuilds from the committed files alone: run slice H, from synthesis on a clean build
   folder of a new machine (6,890 s of stages, the detailed route on twelve threads), repeats run slice
   G's figures at every stage and passes `signoff` whole, `SIGNOFF PASS`, 28 checks passed, the record
@@ -195,9 +199,6 @@ Open, with the figure that stands:
   `order` run fails, a listed miss of that variant: with a lag of 5 windows, two-window bursts make
   gains late and the windows around the breach leave above their caps (`runs/bench-eight-lanes.rst`).
   The 16-lane plan of record is not affected.
-- The slice's scan-stage checkpoint was not in this build folder, so the slice's scan shift ran on a
-  scan stage rebuilt in a separate folder from the same synthesised netlist (equal SHA-256): 12 chains,
-  CHECK PASS. `make signoff` builds it in place.
 - A detailed route does not go on from a capped route's database: started on run top 6's routed
   database (124 markers), the router assigned every wire's track again and began its first pass as on
   a fresh route (490 violations at 20% of that pass, 699 at 30%, 22.9 GB); it was stopped after 25
@@ -277,7 +278,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 8c020aa with an empty HOME: 13 passed,
-0 failed, in about 11 minutes (also on 684c217, beside the top's detailed route); the later commit
+(`.ci/run`, which calls `make test`) passed on a clean clone of b545e67 with an empty HOME: 13 passed,
+0 failed, in about 11 minutes (also on 04fcc05, beside the top's detailed route); the later commit
 changes only this file. Its four step groups run side by side;
 the slice's placement with its early sign-off is the longest.
