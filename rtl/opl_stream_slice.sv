@@ -52,7 +52,7 @@ module opl_stream_slice #(
     if (advance & (skid_valid | take)) begin
       out_data[WIDTH-CONTROL_BITS-1:0] <= skid_valid ? skid_data[WIDTH-CONTROL_BITS-1:0] : in_data[WIDTH-CONTROL_BITS-1:0];
     end
-    if (!skid_valid) begin
+    if (!advance & take) begin
       skid_data <= in_data;
     end
   end
