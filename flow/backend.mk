@@ -35,7 +35,7 @@ opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
 opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
   GROUTE_SLEW_MARGIN=30 TOP_HOLD_TARGET_PS=12
-opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=none
+opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=incremental ECO_PORT_HOLD_MARGIN_PS=30
 
 # Stream files, with the layer map of the platform's KLayout technology. The SRAM has no layout.
 backend_lefs := $(asap7_dir)/lef/asap7_tech_1x_201209.lef \
@@ -73,13 +73,13 @@ $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb flow-force
 	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_route.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$(call run_stage,$(1),eco_extract,EXTRACT_DB=$$($(1)_DIR)/6_route.odb EXTRACT_SPEF=$$($(1)_DIR)/6_route.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
-	$$(call run_stage,$(1),eco,$$($(1)_ECO) ECO_STAGE=6_1_eco ECO_INPUT=$$($(1)_DIR)/6_route.odb ECO_SPEF=$$($(1)_DIR)/6_route.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
+	$$(call run_stage,$(1),eco,$$($(1)_ECO) ECO_STAGE=6_1_eco ECO_LOG=$$($(1)_DIR)/logs/eco.log ECO_INPUT=$$($(1)_DIR)/6_route.odb ECO_SPEF=$$($(1)_DIR)/6_route.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $$($(1)_DIR)/stamps/eco_vt: $$($(1)_DIR)/6_1_eco.odb flow-force
 	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_1_eco.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_2_eco.odb: $$($(1)_DIR)/stamps/eco_vt
 	$$(call run_stage,$(1),eco_vt_extract,EXTRACT_DB=$$($(1)_DIR)/6_1_eco.odb EXTRACT_SPEF=$$($(1)_DIR)/6_1_eco.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
-	$$(call run_stage,$(1),eco_vt,$$($(1)_ECO) ECO_ROUTE=none ECO_STAGE=6_2_eco ECO_INPUT=$$($(1)_DIR)/6_1_eco.odb ECO_SPEF=$$($(1)_DIR)/6_1_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
+	$$(call run_stage,$(1),eco_vt,$$($(1)_ECO) ECO_ROUTE=none ECO_STAGE=6_2_eco ECO_LOG=$$($(1)_DIR)/logs/eco_vt.log ECO_INPUT=$$($(1)_DIR)/6_1_eco.odb ECO_SPEF=$$($(1)_DIR)/6_1_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 # FINISH
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/6_2_eco.odb flow-force

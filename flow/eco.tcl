@@ -11,6 +11,9 @@ source flow/vt_swap.tcl
 #                 for the nets that changed). An incremental detailed route on the routed block stopped
 #                 twice with DRT-1231, on untouched scan-enable pins at the edges of its workers
 #                 (runs/slice-F.rst); a route with no wires left has none of those.
+# ECO_ROUTE=incremental  the same repairs, but only the wires of nets whose pins changed or whose cells
+#                 moved come off, and the detailed router routes those in the routed block. The top takes
+#                 this, because its full route takes about two and a half hours.
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -45,6 +48,17 @@ puts [format "ECO INPUT: setup %.1f ps, hold %.1f ps, %d slew misses, SLVT %.1f%
 # because the port budgets count from another reference register with both corners loaded.
 set setup_margin 5
 set hold_margin 12
+
+# Paths from the stream input ports and from a hardened block's outputs take a margin of their own.
+# The port budgets count from the register at the mean clock arrival, and read flat with the slices' registers
+# that mean comes about 18 ps earlier than over the top's registers alone (flat timing on run top 17:
+# 395.5 against 413.7 ps at FF), so every input port's hold reads that much worse there. The slices'
+# outputs into the top's registers read up to 21 ps worse flat than through the slice's timing view
+# (-9.5 ps flat at FF in shift mode against about 12 ps at the top alone).
+set port_hold_margin $hold_margin
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN_PS)]} {
+  set port_hold_margin $::env(ECO_PORT_HOLD_MARGIN_PS)
+}
 set slvt_limit $::env(SLVT_TARGET_PCT)
 
 # Without a miss, or with repair turned off, the routed database goes on unchanged.
@@ -76,6 +90,7 @@ proc cell_places {} {
 }
 
 set places_before [cell_places]
+set pins_before [net_pins]
 
 # THRESHOLD SWAPS
 set faster [vt_repair_setup $setup_margin $slvt_limit]
@@ -115,17 +130,27 @@ set index 0
 for {set round 0} {$round < 3} {incr round} {
   # A setup query frees the hold search's paths, so the paths are listed first.
   set hold_paths {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $hold_margin] {
-    set pins {}
-    foreach point [get_property $path_end points] {
-      lappend pins [get_full_name [get_property $point pin]]
+  set listed {}
+  set port_starts [concat [get_ports -quiet -filter "direction == input" {ing* egr*}] [get_cells -quiet -filter "ref_name == opl_slice" *]]
+  foreach {target from} [list $port_hold_margin $port_starts $hold_margin {}] {
+    set query [list -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $target]
+    if {[llength $from]} {
+      lappend query -from $from
     }
-    lappend hold_paths [list [lindex $pins end] [get_property $path_end slack] [lrange $pins 0 end-1]]
+    foreach path_end [find_timing_paths {*}$query] {
+      set pins {}
+      foreach point [get_property $path_end points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      set endpoint [lindex $pins end]
+      if {[dict exists $listed $endpoint]} continue
+      dict set listed $endpoint 1
+      lappend hold_paths [list $endpoint [get_property $path_end slack] [lrange $pins 0 end-1] $target]
+    }
   }
   set inserted 0
   foreach hold_path $hold_paths {
-    lassign $hold_path endpoint hold pins
+    lassign $hold_path endpoint hold pins target
     set best ""
     set best_setup -1e9
     foreach name $pins {
@@ -142,7 +167,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach {cell delay} $delay_cells {
       if {$delay * 2.5 > $best_setup - 10} break
       set delay_cell $cell
-      if {$delay >= $hold_margin - $hold} break
+      if {$delay >= $target - $hold} break
     }
     if {$delay_cell eq ""} continue
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $best] \
@@ -178,17 +203,80 @@ dict for {name place} [cell_places] {
   }
 }
 
+# NEIGHBOURS
+# In incremental mode the detailed router works out pin access only for cells on the nets that it
+# routes, so an untouched cell that a new or moved cell abuts in its row can be left without an access
+# point (DRT-1231 on _158105_/SE, a scan enable, 60% into the first pass of the top's ECO on run top 17).
+# The nets of those cells are routed again too. The global router takes a net as changed once one of
+# its pins is disconnected and connected again.
+set moved {}
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set neighbour_nets {}
+if {$route_mode eq "incremental"} {
+  set gap [expr {[$block getDbUnitsPerMicron] / 2}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set neighbours {}
+  dict for {name value} $moved {
+    set box [[$block findInst $name] getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max inst
+      if {$x_min <= [$box xMax] + $gap && $x_max >= [$box xMin] - $gap && ![dict exists $moved [$inst getName]]} {
+        dict set neighbours [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {![dict exists $neighbour_nets [$net getName]]} {
+        dict set neighbour_nets [$net getName] 1
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  puts "ECO: [dict size $neighbours] cells beside new or moved ones, [dict size $neighbour_nets] of their nets routed again"
+}
+
 # The nets that changed get incremental guides; the routed wires fill the incremental router's grid, so
 # its congestion is left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
 report_stage ${stage}_placed
 
 # ROUTING
-# Every signal and clock wire comes off; the guides stay.
+# Every signal and clock wire comes off, or in incremental mode those of the nets that changed; the
+# guides stay.
+set pins_after [net_pins]
 set nets 0
 set unguided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {$route_mode eq "incremental"} {
+    set touched [expr {[dict exists $neighbour_nets $name] || ![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+    # The router takes every net that has guides, and keeps the wires of a net that has none.
+    if {!$touched} {
+      $net clearGuides
+      continue
+    }
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr nets
@@ -202,8 +290,36 @@ if {$unguided} {
   error "$unguided nets have no global-route guides"
 }
 
+# A pin left without an access point still stops the router (DRT-1231). Its net is then routed again
+# as well, up to twice; the pins are read from this stage's log, which the router writes them to.
 set drc_report $build_dir/reports/${stage}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
+  if {$attempt == 2 || $route_mode ne "incremental" || ![string match *DRT-1231* $message]
+      || ![info exists ::env(ECO_LOG)]} {
+    error $message
+  }
+  set channel [open $::env(ECO_LOG)]
+  set log [read $channel]
+  close $channel
+  global_route -start_incremental
+  set again {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [dict exists $again [[$iterm getNet] getName]]} continue
+    set net [$iterm getNet]
+    dict set again [$net getName] $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  dict for {name net} $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO DETAILED ROUTE: stopped by DRT-1231, [dict size $again] nets routed again: [dict keys $again]"
+}
 set markers 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
