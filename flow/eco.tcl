@@ -91,6 +91,10 @@ proc cell_places {} {
 
 set places_before [cell_places]
 set pins_before [net_pins]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [$inst getMaster]
+}
 
 # THRESHOLD SWAPS
 set faster [vt_repair_setup $setup_margin $slvt_limit]
@@ -290,8 +294,9 @@ if {$unguided} {
   error "$unguided nets have no global-route guides"
 }
 
-# A pin left without an access point still stops the router (DRT-1231). Its net is then routed again
-# as well, up to twice; the pins are read from this stage's log, which the router writes them to.
+# A pin left without an access point still stops the router (DRT-1231). Its cell then goes back to
+# the master that it had before this stage where the repair gave it another of the same width, and its
+# net is routed again as well, up to twice; the pins are read from this stage's log.
 set drc_report $build_dir/reports/${stage}_drc.rpt
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
@@ -309,6 +314,14 @@ for {set attempt 0} {1} {incr attempt} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [dict exists $again [[$iterm getNet] getName]]} continue
     set net [$iterm getNet]
     dict set again [$net getName] $net
+    set inst [$iterm getInst]
+    if {[dict exists $masters_before [$inst getName]]} {
+      set before [dict get $masters_before [$inst getName]]
+      if {$before ne [$inst getMaster] && [$before getWidth] == [[$inst getMaster] getWidth]} {
+        puts "ECO DETAILED ROUTE: [$inst getName] back from [[$inst getMaster] getName] to [$before getName]"
+        $inst swapMaster $before
+      }
+    }
     $iterm disconnect
     $iterm connect $net
   }

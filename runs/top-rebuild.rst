@@ -555,3 +555,41 @@ The flat setup miss is a solver lane product (``u_solver.factor_mantissa[0]`` in
 hold misses are the ingress skid registers (``ing1_tdata[18]`` -25.6 ps, 49 ``ing*`` ports) and the
 slices' egress registers into the top's (-9.5 ps). The flat check picks its port budgets' reference
 register in its own session (``u_window_store.g_bank[4].u_bank.entry_power_b[3][4]`` at FF).
+
+Run top 18: the skid register's enable without the valid port, built again from synthesis
+-----------------------------------------------------------------------------------------
+
+Run top 17's worst setup paths ran from ``ing1_tvalid`` through the ``take`` gate into the enables of
+the ingress skid registers. Commit 5c0c8c0 let the skid register load whenever it is empty
+(``!skid_valid``), since it is read only once valid; the top's bench (14 of 14), coverage (4 of 4) and
+mutants passed on it in ``signoff run --only lock,design,bench,mutants,coverage``. Run top 18 built the
+top again from synthesis on it, with the slice of run slice H and the flow of b31a0e2, eight
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run top 14 (frozen RTL)
+     - Run top 18 (5c0c8c0)
+   * - Synthesis, cells
+     - 88,275
+     - 86,637
+   * - Placement, setup at SS
+     - -9.9 ps (TNS -43.6)
+     - -83.3 ps (TNS -1,298.4)
+   * - Clock tree, setup
+     - -39.3 ps (TNS -10,052)
+     - -111.2 ps (TNS -87,417)
+   * - Global route before repair
+     - -97.0 ps (TNS -44,906)
+     - -148.7 ps (TNS -151,903)
+
+The ingress valid ports were no longer among the worst paths. The new worst ran from ``egr3_tready``
+through two NOR2 and three wire buffers into the egress output register ``egr3_tuser[2]`` (-111.2 ps
+after the tree), and from ``bank_record_data[148]`` into bank 7's entries (-109.9 ps), so the placement
+of the changed netlist was worse over the spine than run top 14's. The run was stopped during the
+global route's repair (2,780 endpoints), since a route from there could not reach sign-off within the
+working day, and commit 5ee6c95 took the RTL back to 3017ac5. The ingress valid paths are taken by the
+top's ECO on run top 17 instead (below). The change stays a candidate for the next build of the top
+from synthesis, with the placement of the egress ready and the record bus to be read first.
