@@ -295,12 +295,41 @@ if {$unguided} {
 }
 
 # A pin left without an access point still stops the router (DRT-1231). Its cell then goes back to
-# the master that it had before this stage where the repair gave it another of the same width, and its
-# net is routed again as well, up to twice; the pins are read from this stage's log.
+# the master that it had before this stage where the repair gave it another of the same width, or
+# else one site along its row into free space, and every net on the cell is routed again, up to three
+# times; the pins are read from this stage's log. In the third trial on run top 17 the router stopped
+# so on _158105_/SE, a scan flop whose place, master and nets this stage had not changed, with no new
+# cell within 1.5 um.
+proc shift_one_site {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach step [list $site [expr {-$site}]] {
+    set x_min [expr {[$box xMin] + $step}]
+    set x_max [expr {[$box xMax] + $step}]
+    set clear 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+          && [$other_box xMin] < $x_max && [$other_box xMax] > $x_min} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $step}] $y
+      return $step
+    }
+  }
+  return 0
+}
 set drc_report $build_dir/reports/${stage}_drc.rpt
+set handled {}
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-  if {$attempt == 2 || $route_mode ne "incremental" || ![string match *DRT-1231* $message]
+  if {$attempt == 3 || $route_mode ne "incremental" || ![string match *DRT-1231* $message]
       || ![info exists ::env(ECO_LOG)]} {
     error $message
   }
@@ -310,20 +339,28 @@ for {set attempt 0} {1} {incr attempt} {
   global_route -start_incremental
   set again {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    if {[dict exists $handled $pin]} continue
+    dict set handled $pin 1
     set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [dict exists $again [[$iterm getNet] getName]]} continue
-    set net [$iterm getNet]
-    dict set again [$net getName] $net
+    if {$iterm eq "NULL"} continue
     set inst [$iterm getInst]
+    set before [$inst getMaster]
     if {[dict exists $masters_before [$inst getName]]} {
       set before [dict get $masters_before [$inst getName]]
-      if {$before ne [$inst getMaster] && [$before getWidth] == [[$inst getMaster] getWidth]} {
-        puts "ECO DETAILED ROUTE: [$inst getName] back from [[$inst getMaster] getName] to [$before getName]"
-        $inst swapMaster $before
-      }
     }
-    $iterm disconnect
-    $iterm connect $net
+    if {$before ne [$inst getMaster] && [$before getWidth] == [[$inst getMaster] getWidth]} {
+      puts "ECO DETAILED ROUTE: [$inst getName] back from [[$inst getMaster] getName] to [$before getName]"
+      $inst swapMaster $before
+    } else {
+      puts "ECO DETAILED ROUTE: [$inst getName] moved [shift_one_site $inst] DBU along its row"
+    }
+    foreach cell_iterm [$inst getITerms] {
+      set net [$cell_iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $again [$net getName]]} continue
+      dict set again [$net getName] $net
+      $cell_iterm disconnect
+      $cell_iterm connect $net
+    }
   }
   global_route -end_incremental -allow_congestion
   dict for {name net} $again {
