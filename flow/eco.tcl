@@ -325,57 +325,94 @@ proc shift_one_site {inst} {
   }
   return 0
 }
-set drc_report $build_dir/reports/${stage}_drc.rpt
-set handled {}
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-  if {$attempt == 3 || $route_mode ne "incremental" || ![string match *DRT-1231* $message]
-      || ![info exists ::env(ECO_LOG)]} {
-    error $message
-  }
-  set channel [open $::env(ECO_LOG)]
-  set log [read $channel]
-  close $channel
+proc route_again {nets} {
   global_route -start_incremental
-  set again {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    if {[dict exists $handled $pin]} continue
-    dict set handled $pin 1
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} continue
-    set inst [$iterm getInst]
-    set before [$inst getMaster]
-    if {[dict exists $masters_before [$inst getName]]} {
-      set before [dict get $masters_before [$inst getName]]
-    }
-    if {$before ne [$inst getMaster] && [$before getWidth] == [[$inst getMaster] getWidth]} {
-      puts "ECO DETAILED ROUTE: [$inst getName] back from [[$inst getMaster] getName] to [$before getName]"
-      $inst swapMaster $before
-    } else {
-      puts "ECO DETAILED ROUTE: [$inst getName] moved [shift_one_site $inst] DBU along its row"
-    }
-    foreach cell_iterm [$inst getITerms] {
-      set net [$cell_iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $again [$net getName]]} continue
-      dict set again [$net getName] $net
-      $cell_iterm disconnect
-      $cell_iterm connect $net
+  dict for {name net} $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
     }
   }
   global_route -end_incremental -allow_congestion
-  dict for {name net} $again {
-    if {[$net getWire] ne "NULL"} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO DETAILED ROUTE: stopped by DRT-1231, [dict size $again] nets routed again: [dict keys $again]"
 }
-set markers 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
+
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
   set markers [regexp -all -line {^violation type} [read $channel]]
   close $channel
+  return $markers
 }
+
+# In incremental mode the router cannot move a net that kept its wires, so a marker against such a net
+# stays through every pass. Each net named in a marker that has no guides is then routed again as well,
+# and the route runs again, up to three times.
+set drc_report $build_dir/reports/${stage}_drc.rpt
+set handled {}
+for {set attempt 0} {1} {incr attempt} {
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  if {$route_mode ne "incremental" || $attempt == 3} {
+    if {$failed} {
+      error $message
+    }
+    break
+  }
+  set again {}
+  if {$failed} {
+    if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+      error $message
+    }
+    set channel [open $::env(ECO_LOG)]
+    set log [read $channel]
+    close $channel
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      if {[dict exists $handled $pin]} continue
+      dict set handled $pin 1
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set before [$inst getMaster]
+      if {[dict exists $masters_before [$inst getName]]} {
+        set before [dict get $masters_before [$inst getName]]
+      }
+      if {$before ne [$inst getMaster] && [$before getWidth] == [[$inst getMaster] getWidth]} {
+        puts "ECO DETAILED ROUTE: [$inst getName] back from [[$inst getMaster] getName] to [$before getName]"
+        $inst swapMaster $before
+      } else {
+        puts "ECO DETAILED ROUTE: [$inst getName] moved [shift_one_site $inst] DBU along its row"
+      }
+      foreach cell_iterm [$inst getITerms] {
+        set net [$cell_iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set again [$net getName] $net
+      }
+    }
+    puts "ECO DETAILED ROUTE: stopped by DRT-1231, [dict size $again] nets to route again"
+  } else {
+    set markers [drc_markers $drc_report]
+    if {!$markers} break
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    foreach {item name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]]} continue
+      dict set again $name $net
+    }
+    puts "ECO DETAILED ROUTE: $markers markers, [dict size $again] nets in them that kept their wires to route again"
+    if {![dict size $again]} break
+  }
+  route_again $again
+}
+set markers [drc_markers $drc_report]
 puts "ECO DETAILED ROUTE: $markers markers"
 if {$markers} {
   error "the ECO's detailed route left $markers markers"

@@ -369,6 +369,15 @@ placed core.
      - 0 (global route)
      - 0 markers; sign-off's routing, DRC and LVS pass
      - 105,487 cells, SLVT 11.0%; 14 slew pins at SS (sign-off); IR 1.67% / 1.69%
+   * - top 18
+     - opl_top, RTL of 5c0c8c0 (skid register loads while empty), synthesis to global route with the flow of b31a0e2
+     - global route, stopped in its repair
+     - -148.7 (global route, before repair); -111.2 (tree); -83.3 (placement)
+     - -151,902.7 (global route, before repair)
+     - n/a
+     - n/a
+     - n/a
+     - 86,637 cells synthesised; RTL taken back (5ee6c95)
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

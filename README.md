@@ -231,15 +231,17 @@ answers, and the flow gives it: synthesis leaves the stream register slices' reg
 (`SYNTH_GATE_EXCLUDE`, 1,116 flops with their enables as multiplexers), and the RTL stays as frozen. The route itself does not: its 124
 markers lie in one square of logic, not in a spine that is too small.
 
-The top's routed timing with the port budgets read as sign-off reads them now calls for one RTL change,
-not yet made. In the stream register slice (`opl_stream_slice`), both the skid register and the
-output register load under an enable that contains `take = in_valid & in_ready`, so each `ing*_tvalid`
-port fans out to the enables of 136 flops after a port wire of about 170 um: at run top 17's global
-route the worst setup path runs from `ing1_tvalid` through the port wire, the `take` gate and a
-six-stage buffer tree into `g_slice[1].u_ingress.skid_data[64]`, -39.1 ps at SS with every cell on it
-already SLVT, and sign-off read the same ports at -36.1 ps on run top 16. The skid register may load
-whenever it is empty (`!skid_valid`), since it is read only once valid, which takes the port out of
-that enable; the change needs the whole top built again from synthesis and is the next one for the top.
+The top's routed timing with the port budgets read as sign-off reads them called for one RTL change. In
+the stream register slice (`opl_stream_slice`), both the skid register and the output register load
+under an enable that contains `take = in_valid & in_ready`, so each `ing*_tvalid` port fans out to the
+enables of 136 flops after a port wire of about 170 um: sign-off read the worst of these paths at
+-22.4 ps on run top 17, with every cell on it already SLVT. Commit 5c0c8c0 let the skid register load
+whenever it is empty (`!skid_valid`), since it is read only once valid; the top's bench, coverage and
+mutants passed on it. The top built again from synthesis on that RTL (run top 18) placed worse than
+run top 14 over the whole spine (setup -111.2 ps after the tree against -39.3, the worst paths no
+longer at the ingress valid ports), and was stopped at its global route. Commit 5ee6c95 took the RTL
+back to 3017ac5, and the top's ECO answers those paths on run top 17's routed database instead. The
+change stays a candidate for the next build of the top from synthesis.
 
 ## Layout of the repository
 
