@@ -35,7 +35,10 @@ opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
 opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
   GROUTE_SLEW_MARGIN=30 TOP_HOLD_TARGET_PS=12
-opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=incremental ECO_PORT_HOLD_MARGIN_PS=30
+# The top's ECO swaps thresholds only. Its incremental mode with buffers and delay cells
+# (ECO_ROUTE=incremental ECO_PORT_HOLD_MARGIN_PS=30) is on trial in runs/top-rebuild.rst and is not yet
+# the top's stage.
+opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=none
 
 # Stream files, with the layer map of the platform's KLayout technology. The SRAM has no layout.
 backend_lefs := $(asap7_dir)/lef/asap7_tech_1x_201209.lef \

@@ -261,6 +261,7 @@ report_stage ${stage}_placed
 # Every signal and clock wire comes off, or in incremental mode those of the nets that changed; the
 # guides stay.
 set pins_after [net_pins]
+set kept_guides {}
 set nets 0
 set unguided 0
 foreach net [$block getNets] {
@@ -275,8 +276,15 @@ foreach net [$block getNets] {
         break
       }
     }
-    # The router takes every net that has guides, and keeps the wires of a net that has none.
+    # The router takes every net that has guides, and keeps the wires of a net that has none. The
+    # guides are kept aside, for a net that a marker or a pin without access names later.
     if {!$touched} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] xMin] [[$guide getBox] yMin] \
+          [[$guide getBox] xMax] [[$guide getBox] yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+      }
+      dict set kept_guides $name $guides
       $net clearGuides
       continue
     }
@@ -325,17 +333,16 @@ proc shift_one_site {inst} {
   }
   return 0
 }
+# A net that kept its wires gets back its guides from the global route and loses its wires.
 proc route_again {nets} {
-  global_route -start_incremental
   dict for {name net} $nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
+    if {![llength [$net getGuides]] && [dict exists $::kept_guides $name]} {
+      foreach guide [dict get $::kept_guides $name] {
+        lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x_min $y_min $x_max $y_max] $congested]
+        $created setIsConnectedToTerm $to_term
+      }
     }
-  }
-  global_route -end_incremental -allow_congestion
-  dict for {name net} $nets {
     if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
       odb::dbWire_destroy [$net getWire]
     }

@@ -593,3 +593,55 @@ global route's repair (2,780 endpoints), since a route from there could not reac
 working day, and commit 5ee6c95 took the RTL back to 3017ac5. The ingress valid paths are taken by the
 top's ECO on run top 17 instead (below). The change stays a candidate for the next build of the top
 from synthesis, with the placement of the egress ready and the record bus to be read first.
+
+Run top 19: an incremental ECO on run top 17's routed database
+---------------------------------------------------------------
+
+The top's ECO stage swaps thresholds only, because a detailed route of the top after buffers and delay
+cells took as long as the first one. Run top 19 tries an incremental mode of the ECO (``ECO_ROUTE=
+incremental`` in ``flow/eco.tcl``) on run top 17's routed database and its SPEF, twelve threads, with
+the threshold swaps, slew and setup repair with buffers, and delay cells on the hold paths: to 12 ps,
+and to 30 ps on paths from the ``ing*`` and ``egr*`` input ports and from the slices' outputs, since
+flat timing read those 16 to 21 ps worse than the top alone. The repairs are the same in every trial::
+
+    ECO INPUT: setup -54.2 ps, hold -16.1 ps, 14 slew misses, SLVT 10.8%
+    ECO THRESHOLDS: 506 cells faster, 49 slower, SLVT 11.0%
+    [INFO RSZ-0038] Inserted 36 buffers in 28 nets.
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    ECO: 1082 cells added or moved
+
+With the 12 ps margin alone (343 cells), the setup estimate after legalisation was -3.3 ps. The
+detailed route of the changed block did not come out clean in this session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What the router got
+     - Outcome
+   * - 1
+     - the changed nets, every other net kept its wires and its guides
+     - the router assigned every track again (484,499 vertical wires, as on a fresh route); stopped
+   * - 2
+     - guides cleared on every untouched net, so that the router keeps their wires (6,432 vertical
+       wires)
+     - DRT-1231 on ``_158105_/SE`` 60% into the first pass
+   * - 3
+     - also the nets of the 1,661 cells that abut a new or moved cell (3,594 nets)
+     - DRT-1231 on the same pin; the cell's place, master and nets were unchanged, and no new cell lay
+       within 1.5 um (read from the placed database)
+   * - 4
+     - on DRT-1231, the cell moved one site along its row and its five nets routed again
+     - the route ran, and stopped with 6,976 markers that stayed through all 64 passes, each pass under
+       a second: 3,280 shorts, 1,712 end-of-line keep-outs, 1,320 spacing, mostly between new nets and
+       nets that kept their wires, among the ingress ports' wires on the west edge
+   * - 5
+     - the nets that kept their wires and stand in a marker (2,146) to be routed again
+     - the same 6,976 markers: with their guides cleared, the nets got none back from an incremental
+       global route, so nothing changed; stopped
+   * - 6
+     - the cleared guides kept aside and given back to the nets that a marker names
+     - see below
+
+So the top's ECO stage stays threshold swaps only (``ECO_ROUTE=none``) at this commit, and run top 17's
+sign-off figures stand.
