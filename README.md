@@ -34,7 +34,11 @@ a site of padding each side; the clock ports stand three tracks clear of other p
 route's slew repair takes a 30% margin; and the global route puts one delay cell on each listed hold
 path (435 cells, hold +12.0 ps). Its detailed route ended with 0 markers after nine passes (9,038 s
 on twelve threads), and the threshold-swap ECO took setup from -54.2 to -21.2 ps. The top's figures
-below are those of run top 17's whole `signoff` run unless a row names another run.
+below are those of run top 17's whole `signoff` run unless a row names another run. The RTL change
+that run top 17 called for (the skid register loads while empty) was built from synthesis as run top
+18, placed worse over the whole spine and was taken back (5ee6c95); an incremental ECO with buffers and
+delay cells on run top 17's routed database (run top 19) reached -3.3 ps of setup after legalisation
+but has not yet routed clean, so the top's ECO stays threshold swaps only.
 
 ![The routed top of run top 17: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
 
@@ -166,14 +170,23 @@ Open, with the figure that stands:
   loads its skid and output registers under an enable that contains `take = in_valid & in_ready`, so
   each `ing*_tvalid` port drives the enables of 136 flops after a port wire of about 170 um, through a
   six-stage buffer tree whose cells are all SLVT already. The RTL change that takes the port out of
-  the skid register's enable is called for (RTL freeze, below) and not made; it needs the top built
-  again from synthesis.
+  the skid register's enable was built in run top 18 and taken back (RTL freeze, below); the ECO's
+  buffer repair reads these paths met after legalisation (run top 19) but has not routed clean yet.
 - Top hold: -9.4 ps at FF on 2 endpoints (`ing1_tdata[18]` and `ing0_tdata[48]` into the ingress
   skid registers), in both modes. The global route's delay cells left +12.0 ps there; the routed and
   extracted input read -16.1 ps and the threshold swaps -9.1 ps.
 - Top slew: 14 pins over the limit at SS and 2 at TT and FF (worst 0.367 ns against 0.32), in both
   modes. The top's ECO stage swaps thresholds only and adds no buffer, since a detailed route of the
   top after an ECO takes as long as its first one.
+- The incremental ECO (`flow/eco.tcl`, `ECO_ROUTE=incremental`, run top 19 in `runs/top-rebuild.rst`)
+  does not yet route clean on the top: the router keeps the wires of nets without guides and cannot
+  move them, and its trials ended on a pin without an access point (DRT-1231) or with 6,976 markers
+  against kept wires among the ingress ports' wires. The top's stage is swaps only until a trial
+  routes clean.
+- `flow/eco.tcl` changed after run slice H: its hold search lists the paths from the stream ports
+  first and up to 10,000 paths a round (against 1,000), at the slice with the same 12 ps margin, so
+  the slice's delay cells can differ in order and number. The slice has not been built again with it,
+  and `make` will run the slice's ECO stages again.
 - The tree stage still reads the constraints before any parasitics, so its repair counts the port
   budgets from an earlier reference register than sign-off's (the global route, ECO and final stages
   read them after their parasitics since 30146e3). Slice H was built before 30146e3 and 97dfb36; its
@@ -280,7 +293,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of b545e67 with an empty HOME: 13 passed,
-0 failed, in about 11 minutes (also on 04fcc05, beside the top's detailed route); the later commit
-changes only this file. Its four step groups run side by side;
+(`.ci/run`, which calls `make test`) passed on a clean clone of 279e2ae with an empty HOME: 13 passed,
+0 failed, in about 11 minutes, beside an ECO trial of the top on twelve threads; the later commits
+change only this file, the pending list's wording and the run records. Its four step groups run side by side;
 the slice's placement with its early sign-off is the longest.
