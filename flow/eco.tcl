@@ -333,13 +333,42 @@ proc shift_one_site {inst} {
   }
   return 0
 }
+# A cell with a pin that the router found no access point for goes back to its master from before
+# this stage where the repair gave it another of the same width, or else one site along its row into
+# free space. Every net on it is returned.
+proc free_pin {pin} {
+  set block [ord::get_db_block]
+  set nets {}
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return $nets
+  }
+  set inst [$iterm getInst]
+  set before [$inst getMaster]
+  if {[dict exists $::masters_before [$inst getName]]} {
+    set before [dict get $::masters_before [$inst getName]]
+  }
+  if {$before ne [$inst getMaster] && [$before getWidth] == [[$inst getMaster] getWidth]} {
+    puts "ECO DETAILED ROUTE: [$inst getName] back from [[$inst getMaster] getName] to [$before getName]"
+    $inst swapMaster $before
+  } else {
+    puts "ECO DETAILED ROUTE: [$inst getName] moved [shift_one_site $inst] DBU along its row"
+  }
+  foreach cell_iterm [$inst getITerms] {
+    set net [$cell_iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
 # A net that kept its wires gets back its guides from the global route and loses its wires.
 proc route_again {nets} {
   dict for {name net} $nets {
     if {![llength [$net getGuides]] && [dict exists $::kept_guides $name]} {
       foreach guide [dict get $::kept_guides $name] {
         lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
-        set created [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x_min $y_min $x_max $y_max] $congested]
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
         $created setIsConnectedToTerm $to_term
       }
     }
@@ -362,8 +391,18 @@ proc drc_markers {report} {
 # In incremental mode the router cannot move a net that kept its wires, so a marker against such a net
 # stays through every pass. Each net named in a marker that has no guides is then routed again as well,
 # and the route runs again, up to three times.
+# ECO_MOVE_PINS names pins that an earlier trial of the same repairs found without access, so that the
+# router need not stop on them first.
 set drc_report $build_dir/reports/${stage}_drc.rpt
 set handled {}
+if {$route_mode eq "incremental" && [info exists ::env(ECO_MOVE_PINS)]} {
+  set again {}
+  foreach pin $::env(ECO_MOVE_PINS) {
+    dict set handled $pin 1
+    set again [dict merge $again [free_pin $pin]]
+  }
+  route_again $again
+}
 for {set attempt 0} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
   if {$route_mode ne "incremental" || $attempt == 3} {
@@ -383,24 +422,7 @@ for {set attempt 0} {1} {incr attempt} {
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
       if {[dict exists $handled $pin]} continue
       dict set handled $pin 1
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} continue
-      set inst [$iterm getInst]
-      set before [$inst getMaster]
-      if {[dict exists $masters_before [$inst getName]]} {
-        set before [dict get $masters_before [$inst getName]]
-      }
-      if {$before ne [$inst getMaster] && [$before getWidth] == [[$inst getMaster] getWidth]} {
-        puts "ECO DETAILED ROUTE: [$inst getName] back from [[$inst getMaster] getName] to [$before getName]"
-        $inst swapMaster $before
-      } else {
-        puts "ECO DETAILED ROUTE: [$inst getName] moved [shift_one_site $inst] DBU along its row"
-      }
-      foreach cell_iterm [$inst getITerms] {
-        set net [$cell_iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set again [$net getName] $net
-      }
+      set again [dict merge $again [free_pin $pin]]
     }
     puts "ECO DETAILED ROUTE: stopped by DRT-1231, [dict size $again] nets to route again"
   } else {
