@@ -378,6 +378,15 @@ placed core.
      - n/a
      - n/a
      - 86,637 cells synthesised; RTL taken back (5ee6c95)
+   * - top 19
+     - opl_top, run top 17's routed database; incremental ECO trials of flow/eco.tcl (df520eb to 4e89c83), twelve threads
+     - ECO: repairs and legalisation; its detailed route did not come out clean
+     - -3.3 (estimated after legalisation, trials 1 and 2); -37.3 (trials 3 to 9, with the neighbours' nets taken off and estimated again)
+     - -7.3; -2,981.9
+     - n/a
+     - n/a
+     - 6,976 markers against nets that kept their wires (trials 6 and 7)
+     - 1,082 cells added or moved
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

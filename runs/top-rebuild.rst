@@ -610,8 +610,10 @@ flat timing read those 16 to 21 ps worse than the top alone. The repairs are the
     [INFO RSZ-0032] Inserted 15 hold buffers.
     ECO: 1082 cells added or moved
 
-With the 12 ps margin alone (343 cells), the setup estimate after legalisation was -3.3 ps. The
-detailed route of the changed block did not come out clean in this session:
+With the 12 ps margin alone (343 cells, a first run that stopped before its route), and again with
+the port margin (1,158 cells in trial 1, with every input port; 1,082 with the stream ports only), the
+setup estimate after legalisation was -3.3 ps (TNS -7.3 ps); from trial 3 on, with the neighbours'
+nets estimated again from the global route, it read -37.3 ps. The detailed route of the changed block did not come out clean in this session:
 
 .. list-table::
    :header-rows: 1
@@ -620,28 +622,43 @@ detailed route of the changed block did not come out clean in this session:
      - What the router got
      - Outcome
    * - 1
-     - the changed nets, every other net kept its wires and its guides
+     - the changed nets, every other net kept its wires and its guides (1,158 cells, port margin on
+       every input port)
      - the router assigned every track again (484,499 vertical wires, as on a fresh route); stopped
    * - 2
      - guides cleared on every untouched net, so that the router keeps their wires (6,432 vertical
-       wires)
+       wires); port margin on the stream ports only (1,082 cells), as in every later trial
      - DRT-1231 on ``_158105_/SE`` 60% into the first pass
    * - 3
      - also the nets of the 1,661 cells that abut a new or moved cell (3,594 nets)
      - DRT-1231 on the same pin; the cell's place, master and nets were unchanged, and no new cell lay
        within 1.5 um (read from the placed database)
    * - 4
+     - on DRT-1231, a cell that the repair had given another master of the same width taken back
+     - the same stop; ``_158105_`` had kept its master, so nothing was taken back; stopped
+   * - 5
+     - a site of padding on each new cell for the legaliser
+     - ``check_placement`` failed (DPL-0033): 2,413 padded cells that the legaliser had not moved
+       broke their padding
+   * - 6
      - on DRT-1231, the cell moved one site along its row and its five nets routed again
      - the route ran, and stopped with 6,976 markers that stayed through all 64 passes, each pass under
        a second: 3,280 shorts, 1,712 end-of-line keep-outs, 1,320 spacing, mostly between new nets and
        nets that kept their wires, among the ingress ports' wires on the west edge
-   * - 5
+   * - 7
      - the nets that kept their wires and stand in a marker (2,146) to be routed again
      - the same 6,976 markers: with their guides cleared, the nets got none back from an incremental
        global route, so nothing changed; stopped
-   * - 6
+   * - 8
      - the cleared guides kept aside and given back to the nets that a marker names
-     - see below
+     - stopped in the first retry: ``odb::Rect`` takes no coordinates in this build
+       (``odb::new_Rect`` does)
+   * - 9
+     - as 8, with ``_158105_/SE`` freed before the first pass (``ECO_MOVE_PINS``)
+     - the first pass ended with 13,064 markers (trial 6: 8,272); stopped in the second pass at the end
+       of the working session, before the guides were given back, so this mode is not yet judged
 
 So the top's ECO stage stays threshold swaps only (``ECO_ROUTE=none``) at this commit, and run top 17's
-sign-off figures stand.
+sign-off figures stand. Every trial ran on twelve threads in a scratch build folder, from run top 17's
+``6_route.odb`` and the SPEF that the ECO stage's extraction wrote from it; none of them reached the
+second ECO stage, extraction or sign-off.

@@ -181,8 +181,9 @@ Open, with the figure that stands:
 - The incremental ECO (`flow/eco.tcl`, `ECO_ROUTE=incremental`, run top 19 in `runs/top-rebuild.rst`)
   does not yet route clean on the top: the router keeps the wires of nets without guides and cannot
   move them, and its trials ended on a pin without an access point (DRT-1231) or with 6,976 markers
-  against kept wires among the ingress ports' wires. The top's stage is swaps only until a trial
-  routes clean.
+  against kept wires among the ingress ports' wires. The last trial, which gives such nets back their
+  global-route guides, was stopped in its second pass before it could be judged. The top's stage is
+  swaps only until a trial routes clean.
 - `flow/eco.tcl` changed after run slice H: its hold search lists the paths from the stream ports
   first and up to 10,000 paths a round (against 1,000), at the slice with the same 12 ps margin, so
   the slice's delay cells can differ in order and number. The slice has not been built again with it,
