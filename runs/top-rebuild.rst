@@ -590,8 +590,8 @@ through two NOR2 and three wire buffers into the egress output register ``egr3_t
 after the tree), and from ``bank_record_data[148]`` into bank 7's entries (-109.9 ps), so the placement
 of the changed netlist was worse over the spine than run top 14's. The run was stopped during the
 global route's repair (2,780 endpoints), since a route from there could not reach sign-off within the
-working day, and commit 5ee6c95 took the RTL back to 3017ac5. The ingress valid paths are taken by the
-top's ECO on run top 17 instead (below). The change stays a candidate for the next build of the top
+working day, and commit 5ee6c95 took the RTL back to 3017ac5. The ingress valid paths were to be
+taken by an ECO on run top 17 instead (run top 19, below), which has not yet routed clean. The change stays a candidate for the next build of the top
 from synthesis, with the placement of the egress ready and the record bus to be read first.
 
 Run top 19: an incremental ECO on run top 17's routed database

@@ -254,8 +254,9 @@ whenever it is empty (`!skid_valid`), since it is read only once valid; the top'
 mutants passed on it. The top built again from synthesis on that RTL (run top 18) placed worse than
 run top 14 over the whole spine (setup -111.2 ps after the tree against -39.3, the worst paths no
 longer at the ingress valid ports), and was stopped at its global route. Commit 5ee6c95 took the RTL
-back to 3017ac5, and the top's ECO answers those paths on run top 17's routed database instead. The
-change stays a candidate for the next build of the top from synthesis.
+back to 3017ac5. The ECO's buffer repair on run top 17's routed database reads those paths met after
+legalisation (run top 19), but its route has not yet come out clean, so they stay open. The change
+stays a candidate for the next build of the top from synthesis.
 
 ## Layout of the repository
 
