@@ -295,7 +295,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 279e2ae with an empty HOME: 13 passed,
-0 failed, in about 11 minutes, beside an ECO trial of the top on twelve threads; the later commits
-change only this file, the pending list's wording and the run records. Its four step groups run side by side;
+(`.ci/run`, which calls `make test`) passed on a clean clone of 1f28c30 with an empty HOME: 13 passed,
+0 failed, in about 9 minutes (also on 279e2ae, beside an ECO trial of the top); the later commits
+change only this file and a run record. Its four step groups run side by side;
 the slice's placement with its early sign-off is the longest.
