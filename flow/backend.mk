@@ -20,9 +20,9 @@ asap7_dir := $(FLOW_HOME)/platforms/asap7
 opl_slice_ROUTE := $(opl_slice_PLACE) ROUTE_SLACK_LIMIT_PS=50
 
 # The ECO stages repair the extracted timing of the routed database (flow/eco.tcl). The first may add
-# cells and then routes the slice again in detail from its guides; the second swaps thresholds only, on
-# the first one's extracted result. The top swaps thresholds in both, since a detailed route of the top
-# takes hours. ECO_REPAIR=0 passes the database on unchanged, with its misses reported.
+# cells and then routes the block again in detail from its guides; the second swaps thresholds only, on
+# the first one's extracted result. ECO_REPAIR=0 passes the database on unchanged, with its misses
+# reported.
 ECO_REPAIR ?= 1
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
@@ -35,10 +35,11 @@ opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
 opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
   GROUTE_SLEW_MARGIN=30 TOP_HOLD_TARGET_PS=12
-# The top's ECO swaps thresholds only. Its incremental mode with buffers and delay cells
-# (ECO_ROUTE=incremental ECO_PORT_HOLD_MARGIN_PS=30) is on trial in runs/top-rebuild.rst and is not yet
-# the top's stage.
-opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=none
+# The top's first ECO stage adds buffers and delay cells (30 ps of hold on paths from the stream ports
+# and the slices' outputs) and routes the whole top again from its guides, as the slice's does: the
+# incremental mode (ECO_ROUTE=incremental) did not route clean in run top 19's trials, since the router
+# cannot move the wires that it keeps. The route takes about as long as the first one.
+opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_HOLD_MARGIN_PS=30
 
 # Stream files, with the layer map of the platform's KLayout technology. The SRAM has no layout.
 backend_lefs := $(asap7_dir)/lef/asap7_tech_1x_201209.lef \

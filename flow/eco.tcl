@@ -395,7 +395,7 @@ proc drc_markers {report} {
 # router need not stop on them first.
 set drc_report $build_dir/reports/${stage}_drc.rpt
 set handled {}
-if {$route_mode eq "incremental" && [info exists ::env(ECO_MOVE_PINS)]} {
+if {[info exists ::env(ECO_MOVE_PINS)]} {
   set again {}
   foreach pin $::env(ECO_MOVE_PINS) {
     dict set handled $pin 1
@@ -403,17 +403,19 @@ if {$route_mode eq "incremental" && [info exists ::env(ECO_MOVE_PINS)]} {
   }
   route_again $again
 }
+# ROUTE_PASSES caps the router's passes as at the route stage (65 unless set).
+set passes 65
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set passes $::env(ROUTE_PASSES)
+}
+set last_iteration [expr {$passes - 1}]
+# A pin without an access point (DRT-1231) stops the router in either mode: its cell is freed as above
+# and the route runs again, up to three times.
 for {set attempt 0} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-  if {$route_mode ne "incremental" || $attempt == 3} {
-    if {$failed} {
-      error $message
-    }
-    break
-  }
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]
   set again {}
   if {$failed} {
-    if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
       error $message
     }
     set channel [open $::env(ECO_LOG)]
@@ -425,7 +427,11 @@ for {set attempt 0} {1} {incr attempt} {
       set again [dict merge $again [free_pin $pin]]
     }
     puts "ECO DETAILED ROUTE: stopped by DRT-1231, [dict size $again] nets to route again"
+    if {![dict size $again]} {
+      error $message
+    }
   } else {
+    if {$route_mode ne "incremental" || $attempt == 3} break
     set markers [drc_markers $drc_report]
     if {!$markers} break
     set channel [open $drc_report]
@@ -441,9 +447,29 @@ for {set attempt 0} {1} {incr attempt} {
   }
   route_again $again
 }
+
+# ANTENNAS
+# Rerouted nets can break the antenna rules again; diodes from a repair need another detailed route.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
+puts "ECO ANTENNAS: $antennas nets over the rules"
+if {$antennas ne "" && $antennas > 0 && $antenna_layers > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
+  set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
+  puts "ECO ANTENNAS: $antennas nets over the rules after repair"
+}
+
 set markers [drc_markers $drc_report]
 puts "ECO DETAILED ROUTE: $markers markers"
 if {$markers} {
+  # The database is kept beside the stage for reading; the stage itself fails.
+  write_db $build_dir/${stage}_markers.odb
   error "the ECO's detailed route left $markers markers"
 }
 write_db $output
