@@ -286,10 +286,11 @@ detailed_placement
 
 # PROPAGATED CLOCKS
 # The constraints are read again now that the tree exists, so the port budgets count from the registers'
-# mean clock arrival.
+# mean clock arrival; the parasitics come first, since the reference register is picked as they are
+# read (flow/common.tcl, load_stage).
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 
 if {$design eq "opl_slice"} {
 
@@ -587,8 +588,12 @@ report_clock_skew > $build_dir/reports/5_cts_tree_clock.rpt
 report_clock_latency >> $build_dir/reports/5_cts_tree_clock.rpt
 
 # REPAIR
+# The constraints are read once more on the finished tree and its parasitics, so that the repair counts
+# the port budgets from the register that the later stages and sign-off pick.
 # Hold is repaired at both corners with the platform's delay cells, which its defaults bar. The margin
 # covers flat timing across the levels, which reads hold inside the slice a few picoseconds worse.
+estimate_parasitics -placement
+read_constraints
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 if {$design eq "opl_top"} {
