@@ -387,6 +387,15 @@ placed core.
      - n/a
      - 6,976 markers against nets that kept their wires (trials 6 and 7)
      - 1,082 cells added or moved
+   * - top 20
+     - opl_top, run top 17's routed database; ECO with buffers and delay cells and a full route from the guides (7080e9c), twelve threads
+     - ECO, swaps, final, GDS; ``signoff`` whole: SIGNOFF OPEN (26 passed; size, slack, electrical)
+     - -20.7 (sign-off, SS, 13 endpoints)
+     - -132.3
+     - -13.8 (FF, 2 endpoints); -2.1 (TT)
+     - n/a
+     - 0 markers after 13 passes (1 h 32 min)
+     - 1,082 cells added or moved; 2 slew pins at SS
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

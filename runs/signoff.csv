@@ -25,16 +25,16 @@ opl_top,bench_idle_start_ns,7801.4
 opl_top,bench_load_end_ns,5057.1
 opl_top,bench_load_start_ns,2553.7
 opl_top,bench_samples_per_cycle,8
-opl_top,cell_area_um2,14496
+opl_top,cell_area_um2,14563.6
 opl_top,core_area_um2,120270
 opl_top,die_area_um2,120986
 opl_top,excepted_endpoints,3964
 opl_top,exceptions,12
-opl_top,hold_slack_ns,-0.009351
+opl_top,hold_slack_ns,-0.013752
 opl_top,max_delays_ns,0.889
 opl_top,period_ns,0.889
-opl_top,power_mw,212.908
-opl_top,setup_slack_ns,-0.022366
+opl_top,power_mw,212.965
+opl_top,setup_slack_ns,-0.020679
 opl_top,synth_cells,88263
 opl_top,timed_endpoints,59772
-opl_top,wire_length_um,956573
+opl_top,wire_length_um,957323

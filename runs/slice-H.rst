@@ -58,3 +58,31 @@ Sign-off
 Every figure that run slice G recorded in ``runs/signoff.csv`` is met again, so the check ``record``
 passes (21 of 21 items) without ``--record``. The mutant score of this draw is 26 of 30 where slice G's
 run read 25 of 30.
+
+The current flow on slice H's databases (trials)
+------------------------------------------------
+
+``flow/eco.tcl`` and ``flow/cts.tcl`` changed after run slice H (the ECO reads its constraints after the
+SPEF since 30146e3 and lists the hold paths from the stream ports first since df520eb; the tree stage
+reads its constraints after the parasitics since 351cf46), so ``make`` runs the slice's stages again
+from the tree on. Two trials in scratch folders, on three threads, show what those stages do now; they
+are not the pinned thread counts, so their figures are not the slice's.
+
+The ECO stage on slice H's ``6_route.odb`` and its SPEF, stopped after legalisation::
+
+    ECO INPUT: setup -23.2 ps, hold -8.4 ps, 61 slew misses, SLVT 3.6%      (slice H: hold -3.5 ps)
+    ECO THRESHOLDS: 26 cells faster, 8 slower, SLVT 3.6%                    (slice H: 26, 5)
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.                           (slice H: the same)
+    10 HOLD DELAY cells                                                     (slice H: 6)
+    6_1_ECO_PLACED: WNS 12.3 ps, TNS 0.0 ps                                 (slice H: 11.1 ps)
+
+The hold read at the ECO's input is now 4.9 ps worse, and closer to sign-off's reading on slice F
+(-10.0 ps at FF), since the port budgets count from the register that sign-off picks. The tree and
+global-route stages on slice H's ``4_place.odb``::
+
+    5_CTS: WNS -0.7 ps, TNS -0.7 ps                                         (slice H: -0.2 ps)
+    [INFO RSZ-0032] Inserted 427 hold buffers.                              (slice H: 429)
+    GLOBAL ROUTE GATE: setup 3.9 ps, hold -3.0 ps, limit 50 ps              (slice H: 3.8, -0.2 ps)
+
+Neither trial went on to a detailed route, so the slice that ``make`` now builds has not been routed
+or signed off.

@@ -662,3 +662,60 @@ So the top's ECO stage stays threshold swaps only (``ECO_ROUTE=none``) at this c
 sign-off figures stand. Every trial ran on twelve threads in a scratch build folder, from run top 17's
 ``6_route.odb`` and the SPEF that the ECO stage's extraction wrote from it; none of them reached the
 second ECO stage, extraction or sign-off.
+
+Run top 20: the ECO with buffers and delay cells and a full route from the guides
+---------------------------------------------------------------------------------
+
+Run top 19's incremental route did not come out clean, so the top's first ECO stage takes the slice's
+mode (7080e9c): threshold swaps, buffers for slew and setup, delay cells to 12 ps of hold and to 30 ps on
+paths from the ``ing*`` and ``egr*`` input ports and the slices' outputs, then every signal and clock
+wire off and the whole top routed again from its guides (``ECO_ROUTE=all``), on twelve threads, from
+run top 17's ``6_route.odb``. The second stage swaps thresholds on the first one's extracted result, and
+the final stage and GDS follow (``make`` with the slice's views and the top's route kept)::
+
+    ECO INPUT: setup -54.2 ps, hold -16.1 ps, 14 slew misses, SLVT 10.8%
+    ECO THRESHOLDS: 506 cells faster, 49 slower, SLVT 11.0%
+    [INFO RSZ-0038] Inserted 36 buffers in 28 nets.
+    1,016 delay cells on side branches (HOLD DELAY lines), [INFO RSZ-0032] Inserted 15 hold buffers.
+    6_1_ECO_PLACED: WNS -3.3 ps, TNS -7.3 ps
+    ECO: 1082 cells added or moved, wires of 105915 nets taken off, 0 nets without guides
+    passes: 35,919 / 7,127 / 5,896 / 524 / 183 / 57 / 26 / 21 / 8 / 8 / 3 / 3 / 0 violations
+    [INFO DRT-0267] elapsed time = 01:31:50, peak = 31554.14 (MB); ECO ANTENNAS: 0 nets over the rules
+    eco 5954 s
+    6_2_ECO_INPUT: WNS -75.0 ps, TNS -3137.4 ps
+    ECO INPUT: setup -75.0 ps, hold -13.8 ps, 2 slew misses, SLVT 10.9%
+    ECO THRESHOLDS: 325 cells faster, 8 slower, SLVT 11.0%
+    FINAL: setup -20.7 ps at slow, 134.7 ps at fast, hold 15.3 ps at slow, -13.8 ps at fast
+
+The route from the guides took 1 h 32 min against run top 17's 2 h 31 min, and ended clean in 13
+passes. Extracted, the routed result read 71.7 ps worse in setup than the estimate after legalisation
+(-75.0 against -3.3 ps), and the swaps took it back to -20.7 ps. The full route moves the clock wires
+as well, and the two hold misses that it left are scan paths (``SI``) inside the solver, where the
+launching flop's clock came 64 ps earlier than the capturing one's; no delay cell was added after the
+route.
+
+``signoff run signoff/opl_top.toml -j 10 --record`` on run top 20's final database (2,034 s)::
+
+    PASS  lock, placement, design, bench, grid, structure, equiv, coverage, crossings (9 of 9), macros,
+          parasitics, power, corners, gatesim, ir (2 of 2), lvs (7 of 7), exceptions, constrained,
+          clocks (16 of 16), sdc, routing (6 of 6), mutants, rtl, drc, levels, goals
+    OPEN  size         1 of 2 items passed
+    OPEN  electrical   11 of 13 items passed
+    OPEN  slack        37 of 42 items passed
+    SIGNOFF OPEN opl_top (not signed off): 26 passed; open: size, slack, electrical
+
+    slack setup/func/SS  -0.020679 ns, u_solver.factor_mantissa[0]$_SDFF_PN0_/QN to
+                         u_solver.g_lane[4].u_lane.s1_product[17]$_DFF_P_/D; 13 of 29460 endpoints miss,
+                         by 0.1323 ns in all
+    slack hold/func/FF   -0.013752 ns, solver_bank_write_data[399]$_DFF_P_/QN to
+                         u_solver.g_lane[1].u_lane.result[11]$_DFF_P_/SI; 2 of 28814 endpoints miss
+    slack hold/func/TT   -0.002082 ns, the same path, 1 endpoint; shift mode the same at TT and FF
+    electrical slew/func/SS 2 pins over; worst _085266_/B 0.3302 ns (at most 0.32), _085269_/A1 0.33 ns;
+                         TT and FF pass (0.3036 and 0.2908 ns)
+    clocks port_skew/func/SS/core_clk 0.040508 ns (at most 0.04445)
+    ir drop/VDD 1.6749 %, drop/VSS 1.6887 % (at most 2)
+
+Against run top 17: setup -20.7 ps at 13 endpoints (-22.4 at 18; the ``ing*_tvalid`` paths now pass
+at SS, the worst being the solver lane product), slew 2 pins at SS and none at TT or FF (14 at SS and 2
+at TT and FF), but hold -13.8 ps at FF on two solver scan paths and -2.1 ps at TT on one (-9.4 ps at FF
+on two ingress paths, TT passing). The ingress hold paths that run top 17 missed pass.
