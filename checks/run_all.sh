@@ -23,10 +23,10 @@ latest() {
   echo build/$level/no_current_${!#}.odb
 }
 
-slice_placed=$(latest opl_slice 6_final 6_2_eco 6_1_eco 6_route 5_cts 4_place)
-top_placed=$(latest opl_top 6_final 6_2_eco 6_1_eco 6_route 5_cts 4_place)
-slice_tree=$(latest opl_slice 6_final 6_2_eco 6_1_eco 6_route 5_cts)
-top_tree=$(latest opl_top 6_final 6_2_eco 6_1_eco 6_route 5_cts)
+slice_placed=$(latest opl_slice 6_final 6_3_eco 6_2_eco 6_1_eco 6_route 5_cts 4_place)
+top_placed=$(latest opl_top 6_final 6_3_eco 6_2_eco 6_1_eco 6_route 5_cts 4_place)
+slice_tree=$(latest opl_slice 6_final 6_3_eco 6_2_eco 6_1_eco 6_route 5_cts)
+top_tree=$(latest opl_top 6_final 6_3_eco 6_2_eco 6_1_eco 6_route 5_cts)
 if [ -f "$top_placed" ]; then
   bank_read_input=(BANK_READ_DB=$top_placed)
 else

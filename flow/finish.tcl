@@ -2,7 +2,12 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 # The constraints are read after the extracted parasitics, below (flow/common.tcl, load_stage).
-load_stage $build_dir/6_2_eco.odb 0
+# FINISH_DB is the last ECO round of the level (flow/backend.mk).
+set finish_db $build_dir/6_2_eco.odb
+if {[info exists ::env(FINISH_DB)]} {
+  set finish_db $::env(FINISH_DB)
+}
+load_stage $finish_db 0
 set block [ord::get_db_block]
 
 # FILL

@@ -11,14 +11,14 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 The design is **not signed off** as a whole. The slice passes `signoff` whole in both modes: run
 slice H, built again from synthesis on a clean build folder with the flow of 471a2c3, gives
 `SIGNOFF PASS` (28 checks passed) and every figure of run slice G again (`runs/slice-H.rst`). The top
-of run top 17 is routed with no marker left. The first whole `signoff` run on it, in both modes,
-passed 23 checks and failed routing, DRC and LVS only on run top 16's pending rows, which had nothing
-left under them; with those rows removed, the whole run on the same database gives **SIGNOFF OPEN**
-(26 checks passed, among them routing, DRC, LVS, IR drop, clocks, crossings, equivalence, gate-level
-simulation and mutants; 2,672 s), which is not a sign-off: only `SIGNOFF PASS` is. Three checks stay
-open, each with its row in `signoff/pending`: slack (setup -22.4 ps at SS on 18 endpoints, 9 behind
-the `ing*_tvalid` ports and 9 solver lane products; hold -9.4 ps at FF on 2), electrical (14 slew pins
-at SS, 2 at TT and FF) and size (82,392 cells against 54,000).
+of run top 20 is routed with no marker left: run top 17's routed database through an ECO that adds
+buffers and delay cells and routes the whole top again from its guides. The whole `signoff` run on it,
+in both modes, gives **SIGNOFF OPEN** (26 checks passed, among them routing, DRC, LVS, IR drop, clocks,
+crossings, equivalence, gate-level simulation and mutants; 2,034 s), which is not a sign-off: only
+`SIGNOFF PASS` is. Three checks stay open, each with its row in `signoff/pending`: slack (setup -20.7
+ps at SS on 13 endpoints, solver lane products and the ingress skid registers of slice 1; hold -13.8 ps
+at FF on 2 solver scan paths, -2.1 ps at TT on 1), electrical (2 slew pins at SS) and size (82,392
+cells against 54,000).
 
 The top has been built again from synthesis on the slice of run slice H (runs top 14 to 17;
 `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh, ungated
@@ -33,14 +33,17 @@ had read the ingress ports 37 ps early); the cells in the 5 um squares of the de
 a site of padding each side; the clock ports stand three tracks clear of other pins; the global
 route's slew repair takes a 30% margin; and the global route puts one delay cell on each listed hold
 path (435 cells, hold +12.0 ps). Its detailed route ended with 0 markers after nine passes (9,038 s
-on twelve threads), and the threshold-swap ECO took setup from -54.2 to -21.2 ps. The top's figures
-below are those of run top 17's whole `signoff` run unless a row names another run. The RTL change
+on twelve threads), and the threshold-swap ECO took setup from -54.2 to -21.2 ps. The RTL change
 that run top 17 called for (the skid register loads while empty) was built from synthesis as run top
 18, placed worse over the whole spine and was taken back (5ee6c95); an incremental ECO with buffers and
-delay cells on run top 17's routed database (run top 19) reached -3.3 ps of setup after legalisation
-but has not yet routed clean, so the top's ECO stays threshold swaps only.
+delay cells on run top 17's routed database (run top 19) did not route clean. Run top 20 took the
+slice's ECO mode instead (7080e9c): 1,082 cells added or moved (36 buffers, 1,016 delay cells to 12
+ps of hold and to 30 ps on paths from the stream ports and the slices' outputs, 15 hold buffers), every
+wire taken off and the top routed again from its guides, 0 markers after 13 passes in 1 h 32 min on
+twelve threads, then a round of threshold swaps (setup -75.0 to -20.7 ps). The top's figures below are
+those of run top 20's whole `signoff` run unless a row names another run.
 
-![The routed top of run top 17: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
+![The routed top of run top 20: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
 
 ## Targets and results
 
@@ -49,35 +52,35 @@ slice that `signoff` judged is run slice G: the routed database of run slice F (
 through the ECO stages of ead993d and the final stage of ee8cbe0 (`runs/slice-G.rst`); run slice H,
 built again from synthesis with the flow of 471a2c3, gives the same figures at every stage and at
 sign-off (`runs/slice-H.rst`). The top that
-`signoff` judged is run top 17: synthesis to the tree of run top 14 (flow of 1f944c2), the global and
-detailed route of 30146e3, and the ECO and final stages of 97dfb36, with the sign-off configuration of
-c6dc63b. The run table
+`signoff` judged is run top 20: synthesis to the tree of run top 14 (flow of 1f944c2), the global and
+detailed route of 30146e3 (run top 17), and the ECO stages of 7080e9c and the final stage of 97dfb36,
+with the sign-off configuration of c6dc63b. The run table
 and records in `runs/` give the reports behind each figure. "Estimate" marks a figure that rests on
 unextracted wires or on the SRAM's typical-only model.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +14.2 ps, hold +6.6 ps (sign-off, extracted, worst over SS, TT and FF) | slice G and slice H, `signoff` |
-| Core clock, top | same | setup -22.4 ps (SS, functional mode, 18 endpoints: 9 behind `ing1_tvalid` and `ing3_tvalid`, whose port fans out to the enables of 136 flops of the ingress register slice, every cell on the path SLVT, and 9 solver lane products from `u_solver.factor_mantissa`, the worst -17.1 ps) and hold -9.4 ps (FF, 2 endpoints, `ing1_tdata[18]` and `ing0_tdata[48]` into the skid registers) in both modes, extracted, **missed**; SS and TT hold and shift-mode setup pass. Run top 16's were -36.1 and -28.9 ps | top 17 final, `signoff` whole (`runs/top-rebuild.rst`) |
+| Core clock, top | same | setup -20.7 ps (SS, functional mode, 13 endpoints, 0.132 ns in all: solver lane products from `u_solver.factor_mantissa[0]`, the worst into lane 4's `s1_product[17]`, and the ingress skid registers of slice 1) and hold -13.8 ps (FF, 2 endpoints, scan paths from `solver_bank_write_data[399]` into solver lane result registers' `SI`; -2.1 ps at TT on 1) in both modes, extracted, **missed**; SS hold and shift-mode setup pass. Run top 17's were -22.4 ps (18 endpoints) and -9.4 ps (FF only) | top 20 final, `signoff` whole (`runs/top-rebuild.rst`) |
 | Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 29.5 ps at FF, 27.0 ps at SS, 24.1 ps at TT (latest port register against the mean), passes at every corner | slice G and slice H, `signoff` |
-| Slew | Liberty limits | slice: no pin over its limit; top: 14 pins over at SS and 2 at TT and FF in both modes, **missed**, the worst 0.367 ns at SS and 0.354 ns at TT and FF against 0.32 (run top 16: 160 pins at SS) | slice G and slice H, top 17 final, `signoff` |
+| Slew | Liberty limits | slice: no pin over its limit; top: 2 pins over at SS in both modes, **missed**, the worst 0.3302 ns on `_085266_/B` against 0.32; TT and FF pass (run top 17: 14 pins at SS and 2 at TT and FF; run top 16: 160 at SS) | slice G and slice H, top 20 final, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
 | Bisection step | at most 8 cycles | module 4, radio 8 | `checks/bisection` |
-| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 154.2 um from its reader | `checks/bank_read.tcl` on the final top of run top 17 |
-| SLVT share | at most 28% of cells | slice 3.6% (routed, after 26 threshold swaps in the ECO), top 11.0% of 105,487 (final), whole design 6.1% of 311,907 | `checks/vt_mix.tcl`, slice H, top 17 final |
+| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 154.2 um from its reader | `checks/bank_read.tcl` on the final tops of runs top 17 and 20 |
+| SLVT share | at most 28% of cells | slice 3.6% (routed, after 26 threshold swaps in the ECO), top 11.05% of 106,555 (final), whole design 6.15% of 312,975 (run top 17: 11.0% of 105,487) | `checks/vt_mix.tcl`, slice H, top 20 final |
 | Slice utilization | 54% at the start | 54.0% floorplan, 61.4% routed | slice D, slice G |
 | Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 592; every chain shifts | `checks/scan_shift` |
 | Idle power | at most 15% of full load | slice 5.87% (routed slice H); whole design 11.12% (routed top of run top 17 and routed slice H, each with its extracted SPEF; standard cells and clock, SRAMs apart; run top 6 with slice G read 8.91%) | `checks/idle_power`, run top 17 |
 | Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; top 16 and top 17 final, `signoff` whole |
 | Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G and slice H, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the detailed route, sign-off's routing (6 of 6 items once run top 16's rows are gone), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G; top 17 final, `signoff` whole |
+| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the ECO's detailed route, sign-off's routing (6 of 6 items), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G; top 20 final, `signoff` whole |
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
-| Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 17, `signoff`; top 6 synthesis, `make opl_top-size` |
+| Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 20, `signoff`; top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slice H's, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20 | slice G and slice H `signoff`; top `signoff --only bench,mutants`, 363904d |
-| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top: 23 checks passed, 3 open (size, slack, electrical), and routing, DRC and LVS failed only on run top 16's pending rows, since removed; the whole run again with the current pending list: **SIGNOFF OPEN**, 26 passed, 3 open (size, slack, electrical), 2,672 s (`runs/top-rebuild.rst`) | slice G, slice H, top 17 final (2,552 s) |
+| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top: **SIGNOFF OPEN**, 26 passed, 3 open (size, slack, electrical), 2,034 s (`runs/top-rebuild.rst`); run top 17's whole run read the same verdict | slice G, slice H, top 20 final |
 
 ## Status
 
@@ -157,53 +160,53 @@ Closed in this state of the repository:
   picks (`runs/top-rebuild.rst`).
 - The top's clock-domain crossings are all listed, the scan inputs into the slices as static in
   functional mode: sign-off's crossings check passes 9 of 9 items on run top 17.
+- The top's ECO adds buffers and delay cells and routes again clean (run top 20, 7080e9c): on run top
+  17's routed database it added or moved 1,082 cells, took every wire off and routed the top from its
+  guides, 0 markers after 13 passes in 1 h 32 min on twelve threads, no antenna violation, and the
+  whole `signoff` run on the result gives SIGNOFF OPEN with 26 checks passed (slew pins from 14 to 2
+  at SS and none at TT and FF; setup -22.4 to -20.7 ps; `runs/top-rebuild.rst`).
 
 Open, with the figure that stands:
 
-- Top sign-off (run top 17, whole run): slack, electrical and size stay open, each with its row in
-  `signoff/pending`; no check fails beyond those rows once run top 16's stale rows are gone. The top is
-  not signed off.
-- Top setup: -22.4 ps at SS on 18 endpoints. Nine are solver lane products from
-  `u_solver.factor_mantissa[0]` and `[17]`, which fan out to every lane (-17.1 ps into lane 4's
-  `s1_product[17]`, the flow's final stage read the same path at -7.8 ps in run top 16). Nine lie
-  behind `ing1_tvalid` (eight) and `ing3_tvalid` (one), the worst -22.4 ps. The stream register slice
-  loads its skid and output registers under an enable that contains `take = in_valid & in_ready`, so
-  each `ing*_tvalid` port drives the enables of 136 flops after a port wire of about 170 um, through a
-  six-stage buffer tree whose cells are all SLVT already. The RTL change that takes the port out of
-  the skid register's enable was built in run top 18 and taken back (RTL freeze, below); the ECO's
-  buffer repair reads these paths met after legalisation (run top 19) but has not routed clean yet.
-- Top hold: -9.4 ps at FF on 2 endpoints (`ing1_tdata[18]` and `ing0_tdata[48]` into the ingress
-  skid registers), in both modes. The global route's delay cells left +12.0 ps there; the routed and
-  extracted input read -16.1 ps and the threshold swaps -9.1 ps.
-- Top slew: 14 pins over the limit at SS and 2 at TT and FF (worst 0.367 ns against 0.32), in both
-  modes. The top's ECO stage swaps thresholds only and adds no buffer, since a detailed route of the
-  top after an ECO takes as long as its first one.
-- The incremental ECO (`flow/eco.tcl`, `ECO_ROUTE=incremental`, run top 19 in `runs/top-rebuild.rst`)
-  does not yet route clean on the top: the router keeps the wires of nets without guides and cannot
-  move them, and its trials ended on a pin without an access point (DRT-1231) or with 6,976 markers
-  against kept wires among the ingress ports' wires. The last trial, which gives such nets back their
-  global-route guides, was stopped in its second pass before it could be judged. The top's stage is
-  swaps only until a trial routes clean.
-- `flow/eco.tcl` changed after run slice H: its hold search lists the paths from the stream ports
-  first and up to 10,000 paths a round (against 1,000), at the slice with the same 12 ps margin, so
-  the slice's delay cells can differ in order and number. The slice has not been built again with it,
-  and `make` will run the slice's ECO stages again.
-- The tree stage still reads the constraints before any parasitics, so its repair counts the port
-  budgets from an earlier reference register than sign-off's (the global route, ECO and final stages
-  read them after their parasitics since 30146e3). Slice H was built before 30146e3 and 97dfb36; its
-  figures stand from its own runs, and the slice has not been built again with the current flow.
-- Top: its size is 82,392 cells at sign-off (run top 17) against 54,000 allowed (`signoff/pending`). That size is also what
+- Top sign-off (run top 20, whole run): slack, electrical and size stay open, each with its row in
+  `signoff/pending`; no other check fails. The top is not signed off.
+- Top setup: -20.7 ps at SS on 13 endpoints (0.132 ns in all). The worst is a solver lane product from
+  `u_solver.factor_mantissa[0]`, which fans out to every lane (-20.7 ps into lane 4's
+  `s1_product[17]`); most of the others are slice 1's ingress skid registers (`skid_data[64]` -18.4 ps), whose
+  paths start at `ing1_tvalid`, which drives the enables of 136 flops after a port wire of about 170 um.
+  The ECO's repairs read -3.3 ps after legalisation and the routed result -75.0 ps before its swaps,
+  so the full route gave back most of what the repair had won. The RTL change that takes the port out
+  of the skid register's enable was built in run top 18 and taken back (RTL freeze, below).
+- Top hold: -13.8 ps at FF on 2 endpoints and -2.1 ps at TT on 1, in both modes: scan paths from
+  `solver_bank_write_data[399]` into lane results' `SI` pins, with no cell between the flops and the
+  capturing clock 64 ps later than the launching one. The ECO's delay cells went in before its full
+  route, which moves the clock wires too, and the round after the route swaps thresholds only. The
+  ingress hold paths that run top 17 missed (-9.4 ps) pass.
+- Top slew: 2 pins over the limit at SS (`_085266_/B` 0.3302 ns, `_085269_/A1` 0.33 ns, against 0.32),
+  in both modes; TT and FF pass.
+- A third ECO round for the top (`make opl_top-eco_trim`: the same repairs on the swapped result, and
+  an incremental route of only the changed nets) read setup +2.3 ps after legalisation with 46 cells
+  added or moved; its route on run top 20 stopped once on a pin without an access point (DRT-1231 on
+  `u_channel_core.state[1]`'s `SE`), went on after moving that cell one site, and is not yet judged (run top 21
+  in `runs/top-rebuild.rst`). The final stage reads the second round, as for the slice.
+- `flow/eco.tcl` and `flow/cts.tcl` changed after run slice H (the ECO's constraints after its SPEF and
+  its hold search from the stream ports first; the tree stage's constraints after its parasitics), so
+  `make` runs the slice's stages again from the tree on. Trials on slice H's databases (three threads)
+  read the ECO's input hold 4.9 ps worse, 10 delay cells against 6, setup +12.3 ps after legalisation,
+  and the tree and global route within 3 ps of slice H's (`runs/slice-H.rst`); the slice has not been
+  routed or signed off with the current flow, and the top's tree of run top 14 predates 351cf46.
+- Top: its size is 82,392 cells at sign-off (runs top 17 and 20) against 54,000 allowed (`signoff/pending`). That size is also what
   fills the spine.
-- Flat timing across both levels (own check, run top 17's final database with slice H's netlist and
-  SPEF in each slice, each mode and corner in a session of its own): `func` at SS setup -17.1 ps at 14
-  endpoints, the worst a solver lane product (`u_solver.factor_mantissa[0]` into lane 4's
-  `s1_product[17]`), `ing1_tvalid` -4.5 ps; `func` at FF hold -25.6 ps at 103 endpoints, the worst
-  `ing1_tdata[18]` and `ing0_tdata[48]` into the ingress skid registers (49 `ing*` ports miss hold),
-  then slice egress registers into the top's (-9.5 ps); `shift` at FF hold -9.5 ps at 51; `shift` at SS
-  passes. The flat check picks the port budgets' reference register in its own flat session
-  (`u_window_store.g_bank[4].u_bank.entry_power_b[3][4]` at FF), sign-off in its own on the slices'
-  views, and the flat check reads the ingress hold worse than sign-off's -9.4 ps at 2 endpoints. Run
-  top 16 read `func` SS setup -28.0 ps and FF hold -28.9 ps (`signoff/pending`, `runs/top-rebuild.rst`).
+- Flat timing across both levels (own check `checks/flat_timing.tcl`, each mode and corner in a
+  session of its own, on run top 20's final netlist and SPEF with slice H's netlist and SPEF in each
+  slice): `func` at SS setup -20.7 ps at 11 endpoints (the solver lane products and the `ing1_tvalid`
+  paths, `ing1_tvalid` -6.8 ps at the port); `func` at FF hold -13.8 ps at 3 endpoints (the two solver
+  scan paths that sign-off reads, and `scan_in[46]` into `u_slice3`'s `egr_tdata[37]` `SI` at -1.5 ps);
+  `shift` at FF hold -13.8 ps at 2; `shift` at SS passes. The `ing*` ports' hold reads +8.3 ps at FF
+  flat, where run top 17 read -25.6 ps at 49 ports: the ECO's 30 ps margin on the paths from the
+  stream ports covers the 18 ps by which the flat reference register comes earlier. These four
+  sessions ran on their own (`checks/run_all.sh` was not run whole on run top 20); run top 17's whole
+  own-check run stands for the other checks (`signoff/pending`, `runs/top-rebuild.rst`).
 - At a release only the design's own bench counts, and there the slice's mutant score is 25 of 30
   (83.3%); the check passes.
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
@@ -254,8 +257,9 @@ whenever it is empty (`!skid_valid`), since it is read only once valid; the top'
 mutants passed on it. The top built again from synthesis on that RTL (run top 18) placed worse than
 run top 14 over the whole spine (setup -111.2 ps after the tree against -39.3, the worst paths no
 longer at the ingress valid ports), and was stopped at its global route. Commit 5ee6c95 took the RTL
-back to 3017ac5. The ECO's buffer repair on run top 17's routed database reads those paths met after
-legalisation (run top 19), but its route has not yet come out clean, so they stay open. The change
+back to 3017ac5. The ECO's buffer repair on run top 17's routed database read those paths met after
+legalisation (runs top 19 and 20), but after its full route they read -18.4 ps at sign-off (run top
+20), so they stay open. The change
 stays a candidate for the next build of the top from synthesis.
 
 ## Layout of the repository
@@ -286,7 +290,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | `make test` | The test command, as CI runs it: tables, model, cases, `signoff` function checks and coverage of both levels, beside the slice through placement, early sign-off of both levels, floorplan and scan targets |
 | `make bench` | The ten testbench runs in Verilator, outside `signoff` |
 | `make opl_slice-place`, `make opl_top-place` | One level through placement; each stage writes a checkpoint under `build/LEVEL/` |
-| `make opl_slice-final`, `make opl_top-final` | One level through clock tree, global route (`6_groute.odb`), detailed route, the two ECO rounds (`6_1_eco.odb`, `6_2_eco.odb`; `ECO_REPAIR=0` passes the routed database on unchanged) and the final stage to GDS; the top reads the routed slice's views |
+| `make opl_slice-final`, `make opl_top-final` | One level through clock tree, global route (`6_groute.odb`), detailed route, the two ECO rounds (`6_1_eco.odb`: repairs and a route of the whole block from its guides; `6_2_eco.odb`: threshold swaps; `ECO_REPAIR=0` passes the routed database on unchanged) and the final stage to GDS; the top reads the routed slice's views. `make opl_top-eco_trim` runs a third round on trial (`6_3_eco.odb`, an incremental route), which the final stage does not read |
 | `make handoff` | Hand-off views of both levels: LEF, Liberty per corner, GDS, netlist, SPEF and SDC under `build/LEVEL/handoff/` |
 | `make signoff` | Both levels from the RTL to GDS, `signoff` whole at each level, slice first, then the own checks (`make checks`) |
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
