@@ -297,9 +297,9 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 
 `build/` is a work folder and is never committed. Set `NUM_THREADS` (placement and before, default 8)
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
-counts; the detailed route and the first ECO stage take `opl_slice_ROUTE_THREADS` and
+counts; the detailed route and the ECO rounds that route take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 1f28c30 with an empty HOME: 13 passed,
-0 failed, in about 9 minutes (also on 279e2ae, beside an ECO trial of the top); the later commits
-change only this file and a run record. Its four step groups run side by side;
-the slice's placement with its early sign-off is the longest.
+(`.ci/run`, which calls `make test`) passed on a clean clone of 02e51ff with an empty HOME: 13 passed,
+0 failed, in 11 min 11 s, beside the top's third ECO round on twelve threads; the later commits change
+only this file and run records. Its four step groups run side by side; the top's function checks are
+the longest.
