@@ -396,6 +396,15 @@ placed core.
      - n/a
      - 0 markers after 13 passes (1 h 32 min)
      - 1,082 cells added or moved; 2 slew pins at SS
+   * - top 21
+     - opl_top, run top 20's swapped database (``6_2_eco``); third ECO round with an incremental route (02e51ff), twelve threads
+     - ECO repairs and legalisation; its route stopped twice on DRT-1231 and was stopped in its third attempt
+     - +2.3 (estimated after legalisation)
+     - 0.0
+     - n/a
+     - n/a
+     - 2,598 and 1,393 after the first two passes; 5,405 after the third attempt's first
+     - 46 cells added or moved
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -1,5 +1,5 @@
 Slice H: the slice built again from synthesis on a new machine
-=============================================================
+==============================================================
 
 The build folder of runs slice F and G was lost with the machine it stood on. Run slice H builds the
 slice again from the committed files, ``make opl_slice-final opl_slice-views opl_slice-handoff`` on a

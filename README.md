@@ -186,9 +186,12 @@ Open, with the figure that stands:
   in both modes; TT and FF pass.
 - A third ECO round for the top (`make opl_top-eco_trim`: the same repairs on the swapped result, and
   an incremental route of only the changed nets) read setup +2.3 ps after legalisation with 46 cells
-  added or moved; its route on run top 20 stopped once on a pin without an access point (DRT-1231 on
-  `u_channel_core.state[1]`'s `SE`), went on after moving that cell one site, and is not yet judged (run top 21
-  in `runs/top-rebuild.rst`). The final stage reads the second round, as for the slice.
+  added or moved; its route on run top 20 did not come out clean: it stopped twice in its third pass on a pin
+  without an access point (DRT-1231 on `u_channel_core.state[1]`'s `SE`, then on
+  `u_solver.g_lane[14].u_lane.weight_zero`'s `D`), each time moved that cell one site and began again,
+  each attempt with more violations after its first pass (2,598, 4,017, 5,405), and the third attempt
+  was stopped (run top 21 in `runs/top-rebuild.rst`). The final stage reads the second round, as for
+  the slice, so run top 20's figures stand.
 - `flow/eco.tcl` and `flow/cts.tcl` changed after run slice H (the ECO's constraints after its SPEF and
   its hold search from the stream ports first; the tree stage's constraints after its parasitics), so
   `make` runs the slice's stages again from the tree on. Trials on slice H's databases (three threads)
