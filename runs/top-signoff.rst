@@ -81,7 +81,7 @@ The project's own checks on the routed top
 ------------------------------------------
 
 ``checks/run_all.sh`` (three threads) ran beside the sign-off run on the same databases. The flat
-timing sessions were run by hand with the same command, two threads each, to end before this state
+timing sessions ran on their own with the same command, two threads each, to end before this state
 was recorded::
 
     bank_read      3 cycles for every bank, the farthest bank 6 at 152.9 um          CHECK PASS
