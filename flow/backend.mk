@@ -40,12 +40,12 @@ opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_D
 # incremental mode (ECO_ROUTE=incremental) did not route clean in run top 19's trials, since the router
 # cannot move the wires that it keeps. The route takes about as long as the first one.
 opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_HOLD_MARGIN_PS=30
-# The full route moves the clock wires too, and run top 20 left two scan hold paths and two slew pins
-# after it. A third round (6_3_eco, make LEVEL-eco_trim) takes the same repairs on the second one's
-# swapped result and routes only the nets that changed (ECO_ROUTE=incremental); it is on trial (run top
-# 21) and the final stage reads the second round until it routes clean.
+# The full route moves the clock wires too, and run top 20 left two scan hold paths and a few setup paths
+# after it. A third round (6_3_eco, make LEVEL-eco_trim, flow/eco_trim.tcl) changes the flavour of flops
+# and clock buffers on those paths only, so that no wire changes. An incremental route of repaired nets
+# in the routed top did not come out clean (run top 21). The slice has no miss left for it.
 opl_slice_FINISH_STAGE := 6_2_eco
-opl_top_FINISH_STAGE := 6_2_eco
+opl_top_FINISH_STAGE := 6_3_eco
 
 # Stream files, with the layer map of the platform's KLayout technology. The SRAM has no layout.
 backend_lefs := $(asap7_dir)/lef/asap7_tech_1x_201209.lef \
@@ -64,7 +64,7 @@ $$($(1)_DIR)/5_cts.odb $$($(1)_DIR)/6_groute.odb $$($(1)_DIR)/6_route.odb $$($(1
 # The first ECO stage routes the slice again in detail, so it takes the route's threads too: at six it
 # took 3,823 s of run slice H's 6,890 s, and the slice's route at twelve threads led to the same
 # figures as at six (run slice H's ECO input, swaps and ECO passes equal run slice G's).
-$$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/6_3_eco.odb: NUM_THREADS = $$($(1)_ROUTE_THREADS)
+$$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb: NUM_THREADS = $$($(1)_ROUTE_THREADS)
 
 # ROUTE
 # Global route and its repair, then detailed route, each with its own checkpoint.
@@ -92,10 +92,10 @@ $$($(1)_DIR)/6_2_eco.odb: $$($(1)_DIR)/stamps/eco_vt
 	$$(call run_stage,$(1),eco_vt,$$($(1)_ECO) ECO_ROUTE=none ECO_STAGE=6_2_eco ECO_LOG=$$($(1)_DIR)/logs/eco_vt.log ECO_INPUT=$$($(1)_DIR)/6_1_eco.odb ECO_SPEF=$$($(1)_DIR)/6_1_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $$($(1)_DIR)/stamps/eco_trim: $$($(1)_DIR)/6_2_eco.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_2_eco.odb,$$($(1)_ECO) ECO_ROUTE=incremental)
+	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco_trim.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_2_eco.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_3_eco.odb: $$($(1)_DIR)/stamps/eco_trim
 	$$(call run_stage,$(1),eco_trim_extract,EXTRACT_DB=$$($(1)_DIR)/6_2_eco.odb EXTRACT_SPEF=$$($(1)_DIR)/6_2_eco.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
-	$$(call run_stage,$(1),eco_trim,$$($(1)_ECO) ECO_ROUTE=incremental ECO_STAGE=6_3_eco ECO_LOG=$$($(1)_DIR)/logs/eco_trim.log ECO_INPUT=$$($(1)_DIR)/6_2_eco.odb ECO_SPEF=$$($(1)_DIR)/6_2_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
+	$$(call run_stage,$(1),eco_trim,$$($(1)_ECO) ECO_STAGE=6_3_eco ECO_INPUT=$$($(1)_DIR)/6_2_eco.odb ECO_SPEF=$$($(1)_DIR)/6_2_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco_trim.tcl)
 
 # FINISH
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/$$($(1)_FINISH_STAGE).odb flow-force
