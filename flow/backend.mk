@@ -43,8 +43,10 @@ opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_
 # The full route moves the clock wires too, and run top 20 left two scan hold paths and a few setup paths
 # after it. A third round (6_3_eco, make LEVEL-eco_trim, flow/eco_trim.tcl) changes the flavour of flops
 # and clock buffers on those paths only, so that no wire changes. An incremental route of repaired nets
-# in the routed top did not come out clean (run top 21). The slice has no miss left for it.
-opl_slice_FINISH_STAGE := 6_2_eco
+# in the routed top did not come out clean (run top 21). Both levels finish from the third round, which
+# passes on a database without misses unchanged. In run slice I the second round's hold swap cost the
+# reset paths 8 ps of setup (-1.5 ps at its end).
+opl_slice_FINISH_STAGE := 6_3_eco
 opl_top_FINISH_STAGE := 6_3_eco
 
 # Stream files, with the layer map of the platform's KLayout technology. The SRAM has no layout.

@@ -73,32 +73,41 @@ proc clock_buffers {inst} {
   return $buffers
 }
 
-# The registers behind the stream ports keep their clock, since the port budgets count from it and their
-# skew is held to 5% of the period. Their flops may still change flavour.
-set port_clock_buffers {}
+# The port registers keep their clock, since the port budgets count from it and their skew is held to
+# 5% of the period. Their flops may still change flavour. At the top they are the registers behind the
+# stream ports; in the slice, those behind every port but the clock and scan ports, as at the tree stage.
 if {$design eq "opl_top"} {
-  set port_registers {}
-  foreach path_end [find_timing_paths -from [get_ports -filter "direction == input" {ing* egr*}] \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+  set inputs [get_ports -filter "direction == input" {ing* egr*}]
+  set outputs [get_ports -filter "direction == output" {ing* egr*}]
+} else {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if {![string match scan_* [get_name $port]] && [get_name $port] ne "core_clk"} {
+      lappend inputs $port
     }
   }
-  foreach path_end [find_timing_paths -to [get_ports -filter "direction == output" {ing* egr*}] \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end startpoint]
-    if {![get_property $pin is_port]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
-    }
-  }
-  dict for {name register} $port_registers {
-    foreach buffer [clock_buffers $register] {
-      dict set port_clock_buffers [get_full_name $buffer] 1
-    }
-  }
-  puts "TRIM: [dict size $port_registers] stream port registers, [dict size $port_clock_buffers] clock buffers above them kept"
+  set outputs [get_ports -filter "direction == output" *]
 }
+set port_registers {}
+foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+  }
+}
+foreach path_end [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+  }
+}
+set port_clock_buffers {}
+dict for {name register} $port_registers {
+  foreach buffer [clock_buffers $register] {
+    dict set port_clock_buffers [get_full_name $buffer] 1
+  }
+}
+puts "TRIM: [dict size $port_registers] port registers, [dict size $port_clock_buffers] clock buffers above them kept"
 
 # SWAPS
 # A flavour step of one cell stays only if the endpoint that it serves gets better while the worst slack
