@@ -405,6 +405,24 @@ placed core.
      - n/a
      - 2,598 and 1,393 after the first two passes; 5,405 after the third attempt's first
      - 46 cells added or moved
+   * - slice I
+     - opl_slice, 3017ac5 RTL, flow of 04b11f1 from the floorplan (synthesis of slice H), third ECO round of d74697a; twelve route threads
+     - floorplan to GDS, hand-off views, ``signoff`` whole
+     - +1.6 (sign-off, SS); +0.1 (final); -1.5 (second ECO round)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0 markers; DRC and LVS pass
+     - 45,506 cells; ``SIGNOFF PASS`` (27 passed); placement equal to slice H's
+   * - top 22
+     - opl_top, run top 20's swapped database (``6_2_eco``); third ECO round of flavour swaps on flops and clock buffers (6da12ee), eight threads
+     - ECO round, final, GDS
+     - -17.5 (final, SS); -14.5 (the round's own reading)
+     - -99.7
+     - +3.9 (final, FF)
+     - n/a
+     - no wire changed
+     - 19 cells swapped; the round did not see the port budgets move with the clock
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -6,18 +6,18 @@ opl_slice,bench_idle_start_ns,7801.4
 opl_slice,bench_load_end_ns,5057.1
 opl_slice,bench_load_start_ns,2553.7
 opl_slice,bench_samples_per_cycle,8
-opl_slice,cell_area_um2,7339.97
+opl_slice,cell_area_um2,7340.56
 opl_slice,core_area_um2,21292.5
 opl_slice,die_area_um2,21583.7
 opl_slice,excepted_endpoints,0
 opl_slice,exceptions,1
-opl_slice,hold_slack_ns,0.006589
+opl_slice,hold_slack_ns,0.011962
 opl_slice,period_ns,0.889
-opl_slice,power_mw,37.9105
-opl_slice,setup_slack_ns,0.014156
+opl_slice,power_mw,37.9091
+opl_slice,setup_slack_ns,0.001583
 opl_slice,synth_cells,45506
 opl_slice,timed_endpoints,29446
-opl_slice,wire_length_um,232499
+opl_slice,wire_length_um,232496
 opl_top,bench_cycles,12170
 opl_top,bench_egress_samples_per_cycle,8
 opl_top,bench_idle_end_ns,10801.8
