@@ -423,6 +423,15 @@ placed core.
      - n/a
      - no wire changed
      - 19 cells swapped; the round did not see the port budgets move with the clock
+   * - top 23
+     - opl_top, run top 20's swapped database; third ECO round reading its constraints again after each round (6702a36; the same database from d74697a), eight threads
+     - ECO round, final, GDS; ``signoff`` whole: SIGNOFF OPEN (26 passed; size, slack, electrical)
+     - -17.5 (sign-off, SS, 8 endpoints)
+     - -87.5
+     - +5.1 (sign-off, FF); +7.6 (TT)
+     - n/a
+     - 0 markers (run top 20's wires)
+     - 31 cells swapped; 2 slew pins at SS; port skew 43.1 ps at SS
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -9,16 +9,16 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 ![The routed slice: eight delay-line SRAMs in two groups on the west edge, logic towards the pins on the east edge](runs/opl_slice_route.png)
 
 The design is **not signed off** as a whole. The slice passes `signoff` whole in both modes: run
-slice H, built again from synthesis on a clean build folder with the flow of 471a2c3, gives
-`SIGNOFF PASS` (28 checks passed) and every figure of run slice G again (`runs/slice-H.rst`). The top
-of run top 20 is routed with no marker left: run top 17's routed database through an ECO that adds
-buffers and delay cells and routes the whole top again from its guides. The whole `signoff` run on it,
-in both modes, gives **SIGNOFF OPEN** (26 checks passed, among them routing, DRC, LVS, IR drop, clocks,
-crossings, equivalence, gate-level simulation and mutants; 2,034 s), which is not a sign-off: only
-`SIGNOFF PASS` is. Three checks stay open, each with its row in `signoff/pending`: slack (setup -20.7
-ps at SS on 13 endpoints, solver lane products and the ingress skid registers of slice 1; hold -13.8 ps
-at FF on 2 solver scan paths, -2.1 ps at TT on 1), electrical (2 slew pins at SS) and size (82,392
-cells against 54,000).
+slice I, built again from the floorplan with the current flow, gives `SIGNOFF PASS` (27 checks passed,
+`runs/slice-I.rst`), as runs slice G and H did with the flow of their time. The top of run top 23 is
+run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
+routes the whole top again from its guides) with a third ECO round that gives 31 flops and clock
+buffers another threshold flavour and changes no wire. The whole `signoff` run on it, in both modes,
+gives **SIGNOFF OPEN** (26 checks passed, among them routing, DRC, LVS, IR drop, clocks, crossings,
+equivalence, gate-level simulation and mutants; 1,747 s), which is not a sign-off: only `SIGNOFF PASS`
+is. Three checks stay open, each with its row in `signoff/pending`: slack (setup -17.5 ps at SS on 8
+endpoints, every one from `ing1_tvalid` into slice 1's ingress skid registers; hold passes), electrical
+(2 slew pins at SS) and size (82,392 cells against 54,000).
 
 The top has been built again from synthesis on the slice of run slice H (runs top 14 to 17;
 `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh, ungated
@@ -40,47 +40,49 @@ delay cells on run top 17's routed database (run top 19) did not route clean. Ru
 slice's ECO mode instead (7080e9c): 1,082 cells added or moved (36 buffers, 1,016 delay cells to 12
 ps of hold and to 30 ps on paths from the stream ports and the slices' outputs, 15 hold buffers), every
 wire taken off and the top routed again from its guides, 0 markers after 13 passes in 1 h 32 min on
-twelve threads, then a round of threshold swaps (setup -75.0 to -20.7 ps). The top's figures below are
-those of run top 20's whole `signoff` run unless a row names another run.
+twelve threads, then a round of threshold swaps (setup -75.0 to -20.7 ps). Run top 23 adds a third
+round (`flow/eco_trim.tcl`, 6702a36 and d74697a) that steps the flops and clock buffers of the paths
+still missing to another flavour, which moves no cell and no wire: hold from -13.8 to +5.1 ps and setup
+from -20.7 to -17.4 ps. The top's figures below are those of run top 23's whole `signoff` run unless a
+row names another run.
 
-![The routed top of run top 20: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
+![The routed top of run top 20, whose wires run top 23 keeps: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
 
 ## Targets and results
 
 Figures come from the RTL of commit 3017ac5 (frozen) and the flow of the run that each row names. The
-slice that `signoff` judged is run slice G: the routed database of run slice F (flow of e9bd231)
-through the ECO stages of ead993d and the final stage of ee8cbe0 (`runs/slice-G.rst`); run slice H,
-built again from synthesis with the flow of 471a2c3, gives the same figures at every stage and at
-sign-off (`runs/slice-H.rst`). The top that
-`signoff` judged is run top 20: synthesis to the tree of run top 14 (flow of 1f944c2), the global and
-detailed route of 30146e3 (run top 17), and the ECO stages of 7080e9c and the final stage of 97dfb36,
-with the sign-off configuration of c6dc63b. The run table
+slice that `signoff` judged last is run slice I: the flow of 04b11f1 from the floorplan on and the third
+ECO round of d74697a (`runs/slice-I.rst`); runs slice G and H, with the flow of 471a2c3 and before,
+passed as well, and the top is built on slice H's views. The top that `signoff` judged is run top 23:
+synthesis to the tree of run top 14 (flow of 1f944c2), the global and detailed route of 30146e3 (run
+top 17), the first two ECO rounds of 7080e9c (run top 20), the third ECO round of 6702a36, which
+d74697a repeats byte for byte, and the final stage of 02e51ff. The run table
 and records in `runs/` give the reports behind each figure. "Estimate" marks a figure that rests on
 unextracted wires or on the SRAM's typical-only model.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +14.2 ps, hold +6.6 ps (sign-off, extracted, worst over SS, TT and FF) | slice G and slice H, `signoff` |
-| Core clock, top | same | setup -20.7 ps (SS, functional mode, 13 endpoints, 0.132 ns in all: solver lane products from `u_solver.factor_mantissa[0]`, the worst into lane 4's `s1_product[17]`, and the ingress skid registers of slice 1) and hold -13.8 ps (FF, 2 endpoints, scan paths from `solver_bank_write_data[399]` into solver lane result registers' `SI`; -2.1 ps at TT on 1) in both modes, extracted, **missed**; SS hold and shift-mode setup pass. Run top 17's were -22.4 ps (18 endpoints) and -9.4 ps (FF only) | top 20 final, `signoff` whole (`runs/top-rebuild.rst`) |
-| Port skew, slice | at most 5% of the period (44.45 ps) from the registers' mean | 29.5 ps at FF, 27.0 ps at SS, 24.1 ps at TT (latest port register against the mean), passes at every corner | slice G and slice H, `signoff` |
-| Slew | Liberty limits | slice: no pin over its limit; top: 2 pins over at SS in both modes, **missed**, the worst 0.3302 ns on `_085266_/B` against 0.32; TT and FF pass (run top 17: 14 pins at SS and 2 at TT and FF; run top 16: 160 at SS) | slice G and slice H, top 20 final, `signoff` |
+| Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +1.6 ps, hold +12.0 ps (sign-off, extracted, worst over SS, TT and FF); slices G and H read +14.2 and +6.6 ps | slice I, `signoff` |
+| Core clock, top | same | setup -17.5 ps (SS, functional mode, 8 endpoints, 0.088 ns in all, every one from `ing1_tvalid` into slice 1's ingress skid registers), **missed**; hold +5.1 ps (FF), +7.6 ps (TT), passes in both modes; shift-mode setup passes. Run top 20's were -20.7 ps (13 endpoints) and -13.8 ps | top 23 final, `signoff` whole (`runs/top-rebuild.rst`) |
+| Port skew | at most 5% of the period (44.45 ps) from the registers' mean | slice 29.3 ps (slice I; slices G and H 29.5 ps at FF); top 43.1 ps at SS (the earliest port register, `g_slice[3].u_egress.skid_data[62]`; run top 20 40.5 ps), 34.4 ps at TT, 38.3 ps at FF; passes at every corner | slice I, top 23, `signoff` |
+| Slew | Liberty limits | slice: no pin over its limit (worst 0.2829 ns); top: 2 pins over at SS in both modes, **missed**, the worst 0.3302 ns on `_085266_/B` against 0.32, one net that a BUFx2 repeater drives; TT and FF pass (run top 17: 14 pins at SS and 2 at TT and FF; run top 16: 160 at SS) | slice I, top 23 final, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
 | Bisection step | at most 8 cycles | module 4, radio 8 | `checks/bisection` |
-| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 154.2 um from its reader | `checks/bank_read.tcl` on the final tops of runs top 17 and 20 |
-| SLVT share | at most 28% of cells | slice 3.6% (routed, after 26 threshold swaps in the ECO), top 11.05% of 106,555 (final), whole design 6.15% of 312,975 (run top 17: 11.0% of 105,487) | `checks/vt_mix.tcl`, slice H, top 20 final |
+| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 154.2 um from its reader | `checks/bank_read.tcl` on the final tops of runs top 17, 20 and 23 |
+| SLVT share | at most 28% of cells | slice 3.6% (slice I final); top 11.06% of 106,555 (final), whole design 6.15% of 312,975 (run top 20: 11.05%) | `checks/vt_mix.tcl`, slice I, top 23 final |
 | Slice utilization | 54% at the start | 54.0% floorplan, 61.4% routed | slice D, slice G |
 | Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 597 (the scan stage's chain report and the check agree; 592 stood here before); every chain shifts, on run top 20's final netlist too | `checks/scan_shift` |
-| Idle power | at most 15% of full load | slice 5.87% (routed slice H); whole design 11.12% (routed top of run top 17, and again of run top 20, with routed slice H, each with its extracted SPEF; standard cells and clock, SRAMs apart; run top 6 with slice G read 8.91%) | `checks/idle_power`, runs top 17 and 20 |
-| Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; top 16 and top 17 final, `signoff` whole |
+| Idle power | at most 15% of full load | slice 5.87% (routed slices H and I); whole design 11.12% (routed tops of runs top 17, 20 and 23, with routed slice H, each with its extracted SPEF; standard cells and clock, SRAMs apart; run top 6 with slice G read 8.91%) | `checks/idle_power`, runs top 17, 20 and 23 |
+| Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; tops 16, 17, 20 and 23 final, `signoff` whole |
 | Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G and slice H, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the ECO's detailed route, sign-off's routing (6 of 6 items), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G; top 20 final, `signoff` whole |
+| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the ECO's detailed route, sign-off's routing (6 of 6 items), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G and slice I; top 23 final, `signoff` whole |
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
-| Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 20, `signoff`; top 6 synthesis, `make opl_top-size` |
+| Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 23, `signoff`; top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slice H's, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20 | slice G and slice H `signoff`; top `signoff --only bench,mutants`, 363904d |
-| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in slice G's run, 28 with the record check in slice H's); top: **SIGNOFF OPEN**, 26 passed, 3 open (size, slack, electrical), 2,034 s (`runs/top-rebuild.rst`); run top 17's whole run read the same verdict | slice G, slice H, top 20 final |
+| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slices H and I, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20, the same survivors in runs top 20 and 23 | slices G, H and I `signoff`; top 23 `signoff` |
+| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in the runs of slices G and I, 28 with the record check in slice H's); top: **SIGNOFF OPEN**, 26 passed, 3 open (size, slack, electrical), 1,747 s (`runs/top-rebuild.rst`); runs top 17 and 20 read the same verdict | slices G, H and I, top 23 final |
 
 ## Status
 
@@ -165,51 +167,52 @@ Closed in this state of the repository:
   guides, 0 markers after 13 passes in 1 h 32 min on twelve threads, no antenna violation, and the
   whole `signoff` run on the result gives SIGNOFF OPEN with 26 checks passed (slew pins from 14 to 2
   at SS and none at TT and FF; setup -22.4 to -20.7 ps; `runs/top-rebuild.rst`).
+- The last ECO round is a scripted stage that changes no wire (`flow/eco_trim.tcl`, `6_3_eco`, from
+  6da12ee to d74697a): on the paths still missing it steps the launching flop, the capturing flop and
+  the clock buffers that the two do not share to another threshold flavour, keeps a step only if
+  nothing else gets worse, leaves the port registers' clock as it is, and reads the constraints again
+  after each round. On run top 20 it closed hold (-13.8 to +5.1 ps at FF, 31 cells) and the solver
+  lane products (run top 23, `runs/top-rebuild.rst`); both levels finish from it.
+- The slice rebuilds with the current flow and signs off: run slice I, from the floorplan with the
+  flow of 04b11f1 and the third ECO round of d74697a, `SIGNOFF PASS` (27 passed; setup +1.6 ps, hold
+  +12.0 ps), and the slice's own checks pass on it (`runs/slice-I.rst`).
 
 Open, with the figure that stands:
 
-- Top sign-off (run top 20, whole run): slack, electrical and size stay open, each with its row in
+- Top sign-off (run top 23, whole run): slack, electrical and size stay open, each with its row in
   `signoff/pending`; no other check fails. The top is not signed off.
-- Top setup: -20.7 ps at SS on 13 endpoints (0.132 ns in all). The worst is a solver lane product from
-  `u_solver.factor_mantissa[0]`, which fans out to every lane (-20.7 ps into lane 4's
-  `s1_product[17]`); most of the others are slice 1's ingress skid registers (`skid_data[64]` -18.4 ps), whose
-  paths start at `ing1_tvalid`, which drives the enables of 136 flops after a port wire of about 170 um.
-  The ECO's repairs read -3.3 ps after legalisation and the routed result -75.0 ps before its swaps,
-  so the full route gave back most of what the repair had won. The RTL change that takes the port out
-  of the skid register's enable was built in run top 18 and taken back (RTL freeze, below).
-- Top hold: -13.8 ps at FF on 2 endpoints and -2.1 ps at TT on 1, in both modes: scan paths from
-  `solver_bank_write_data[399]` into lane results' `SI` pins, with no cell between the flops and the
-  capturing clock 64 ps later than the launching one. The ECO's delay cells went in before its full
-  route, which moves the clock wires too, and the round after the route swaps thresholds only. The
-  ingress hold paths that run top 17 missed (-9.4 ps) pass.
+- Top setup: -17.5 ps at SS on 8 endpoints (0.088 ns in all), every one a path from `ing1_tvalid` into
+  slice 1's ingress skid registers (`skid_data[64]` the worst). The port drives the enables of 136
+  flops after a port wire of about 170 um and a chain of six buffers from the setup repairs; the
+  flops are SLVT since the third ECO round, which leaves the port registers' clock alone. A trial that
+  stepped those registers' nine clock leaves to L read -12.9 ps with the port skew unchanged, and to R
+  -4.5 ps with one register 57.2 ps after the mean, over the 44.45 ps allowed; it is not in the flow.
+  The RTL change that takes the port out of the skid register's enable was built in run top 18 and
+  taken back (RTL freeze, below).
 - Top slew: 2 pins over the limit at SS (`_085266_/B` 0.3302 ns, `_085269_/A1` 0.33 ns, against 0.32),
-  in both modes; TT and FF pass.
-- A third ECO round for the top (`make opl_top-eco_trim`: the same repairs on the swapped result, and
-  an incremental route of only the changed nets) read setup +2.3 ps after legalisation with 46 cells
-  added or moved; its route on run top 20 did not come out clean: it stopped twice in its third pass on a pin
-  without an access point (DRT-1231 on `u_channel_core.state[1]`'s `SE`, then on
-  `u_solver.g_lane[14].u_lane.weight_zero`'s `D`), each time moved that cell one site and began again,
-  each attempt with more violations after its first pass (2,598, 4,017, 5,405), and the third attempt
-  was stopped (run top 21 in `runs/top-rebuild.rst`). The final stage reads the second round, as for
-  the slice, so run top 20's figures stand.
-- `flow/eco.tcl` and `flow/cts.tcl` changed after run slice H (the ECO's constraints after its SPEF and
-  its hold search from the stream ports first; the tree stage's constraints after its parasitics), so
-  `make` runs the slice's stages again from the tree on. Trials on slice H's databases (three threads)
-  read the ECO's input hold 4.9 ps worse, 10 delay cells against 6, setup +12.3 ps after legalisation,
-  and the tree and global route within 3 ps of slice H's (`runs/slice-H.rst`); the slice has not been
-  routed or signed off with the current flow, and the top's tree of run top 14 predates 351cf46.
-- Top: its size is 82,392 cells at sign-off (runs top 17 and 20) against 54,000 allowed (`signoff/pending`). That size is also what
+  in both modes, on one net that a BUFx2 repeater drives over about 166 um; TT and FF pass. Its driver
+  is SLVT already, and the rounds after the full route change flavours only.
+- Port skew at the top has 1.4 ps left at SS (43.1 ps against 44.45): the third ECO round's slower
+  buffers in the solver's gated tree moved the registers' mean 2.5 ps later, away from the earliest
+  port register.
+- An ECO that adds cells needs a route: the full route of the first round moves every wire, the
+  clock's too, and the incremental route of run top 21 did not come out clean (DRT-1231 twice, more
+  violations after each first pass). The slew pins and the ingress valid paths wait for one of them.
+- The top's tree of run top 14 predates 351cf46 and the top stands on slice H's views, so `make` from
+  a clean checkout builds the top again from its floorplan on slice I's views; that build has not been
+  run. In run slice I the second ECO round's hold swap cost the reset paths 8.2 ps of setup, which
+  the third round gave back; the hold swap (`flow/vt_swap.tcl`) is left as it is, since the top's first
+  ECO round reads it too.
+- Top: its size is 82,392 cells at sign-off (runs top 17, 20 and 23) against 54,000 allowed (`signoff/pending`). That size is also what
   fills the spine.
 - Flat timing across both levels (own check `checks/flat_timing.tcl`, each mode and corner in a
-  session of its own, on run top 20's final netlist and SPEF with slice H's netlist and SPEF in each
-  slice): `func` at SS setup -20.7 ps at 11 endpoints (the solver lane products and the `ing1_tvalid`
-  paths, `ing1_tvalid` -6.8 ps at the port); `func` at FF hold -13.8 ps at 3 endpoints (the two solver
-  scan paths that sign-off reads, and `scan_in[46]` into `u_slice3`'s `egr_tdata[37]` `SI` at -1.5 ps);
-  `shift` at FF hold -13.8 ps at 2; `shift` at SS passes. The `ing*` ports' hold reads +8.3 ps at FF
-  flat, where run top 17 read -25.6 ps at 49 ports: the ECO's 30 ps margin on the paths from the
-  stream ports covers the 18 ps by which the flat reference register comes earlier. These four
-  sessions ran on their own (`checks/run_all.sh` was not run whole on run top 20); run top 17's whole
-  own-check run stands for the other checks (`signoff/pending`, `runs/top-rebuild.rst`).
+  session of its own, on run top 23's final netlist and SPEF with slice H's netlist and SPEF in each
+  slice): `func` at FF hold -3.2 ps at 1 endpoint, `scan_in[46]` into `u_slice3`'s `egr_tdata[37]`
+  `SI` (run top 20: -1.5 ps), which the top alone reads met through the slice's view; `func` at SS
+  (setup +1.0 ps, the `ing*` ports included), `shift` at SS and `shift` at FF pass. Run top 20 read
+  `func` SS setup -20.7 ps and hold -13.8 ps at FF in both modes. These four sessions and the other
+  own checks of run top 23 (bank read, Vt mix, clock tree, scan shift, idle power, all passing) ran on
+  their own; `checks/run_all.sh` was last run whole on run top 17 (`runs/top-rebuild.rst`).
 - At a release only the design's own bench counts, and there the slice's mutant score is 25 of 30
   (83.3%); the check passes.
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
@@ -262,8 +265,8 @@ run top 14 over the whole spine (setup -111.2 ps after the tree against -39.3, t
 longer at the ingress valid ports), and was stopped at its global route. Commit 5ee6c95 took the RTL
 back to 3017ac5. The ECO's buffer repair on run top 17's routed database read those paths met after
 legalisation (runs top 19 and 20), but after its full route they read -18.4 ps at sign-off (run top
-20), so they stay open. The change
-stays a candidate for the next build of the top from synthesis.
+20), and -17.5 ps after the third ECO round (run top 23), so they stay open. The change stays a
+candidate for the next build of the top from synthesis.
 
 ## Layout of the repository
 
@@ -293,7 +296,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | `make test` | The test command, as CI runs it: tables, model, cases, `signoff` function checks and coverage of both levels, beside the slice through placement, early sign-off of both levels, floorplan and scan targets |
 | `make bench` | The ten testbench runs in Verilator, outside `signoff` |
 | `make opl_slice-place`, `make opl_top-place` | One level through placement; each stage writes a checkpoint under `build/LEVEL/` |
-| `make opl_slice-final`, `make opl_top-final` | One level through clock tree, global route (`6_groute.odb`), detailed route, the two ECO rounds (`6_1_eco.odb`: repairs and a route of the whole block from its guides; `6_2_eco.odb`: threshold swaps; `ECO_REPAIR=0` passes the routed database on unchanged) and the final stage to GDS; the top reads the routed slice's views. `make opl_top-eco_trim` runs a third round on trial (`6_3_eco.odb`, an incremental route), which the final stage does not read |
+| `make opl_slice-final`, `make opl_top-final` | One level through clock tree, global route (`6_groute.odb`), detailed route, the three ECO rounds (`6_1_eco.odb`: repairs and a route of the whole block from its guides; `6_2_eco.odb`: threshold swaps; `6_3_eco.odb`, also `make LEVEL-eco_trim`: flavour steps of the flops and clock buffers on the paths still missing; `ECO_REPAIR=0` passes the routed database on unchanged) and the final stage to GDS; the top reads the routed slice's views |
 | `make handoff` | Hand-off views of both levels: LEF, Liberty per corner, GDS, netlist, SPEF and SDC under `build/LEVEL/handoff/` |
 | `make signoff` | Both levels from the RTL to GDS, `signoff` whole at each level, slice first, then the own checks (`make checks`) |
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
