@@ -73,9 +73,12 @@ proc clock_buffers {inst} {
   return $buffers
 }
 
-# The port registers keep their clock, since the port budgets count from it and their skew is held to
-# 5% of the period. Their flops may still change flavour. At the top they are the registers behind the
-# stream ports; in the slice, those behind every port but the clock and scan ports, as at the tree stage.
+# The port budgets count from the port registers' clock, and their skew from the registers' mean is held
+# to 5% of the period. A clock buffer above them may get slower only for a setup path into them. Every
+# clock buffer step moves the mean, so each stays only while every port register is within that 5% less
+# 1 ps at both corners, as the constraints measure it (run top 23's hold steps took the port skew at SS
+# from 40.5 to 43.1 ps). At the top the port registers are those behind the stream ports; in the slice,
+# those behind every port but the clock and scan ports, as at the tree stage.
 if {$design eq "opl_top"} {
   set inputs [get_ports -filter "direction == input" {ing* egr*}]
   set outputs [get_ports -filter "direction == output" {ing* egr*}]
@@ -107,7 +110,21 @@ dict for {name register} $port_registers {
     dict set port_clock_buffers [get_full_name $buffer] 1
   }
 }
-puts "TRIM: [dict size $port_registers] port registers, [dict size $port_clock_buffers] clock buffers above them kept"
+set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period] - 1.0}]
+
+proc port_skew {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set skew 0.0
+  dict for {pin corners} $pins {
+    if {![dict exists $::port_registers [get_full_name [$pin instance]]]} continue
+    dict for {corner time} $corners {
+      set skew [expr {max($skew, abs($time - [dict get $means $corner]))}]
+    }
+  }
+  return [sta::time_sta_ui $skew]
+}
+puts [format "TRIM: %d port registers, %d clock buffers above them, port skew %.1f ps (limit %.1f)" \
+  [dict size $port_registers] [dict size $port_clock_buffers] [port_skew] $port_skew_limit]
 
 # SWAPS
 # A flavour step of one cell stays only if the endpoint that it serves gets better while the worst slack
@@ -142,6 +159,9 @@ proc try_swap {inst direction endpoint kind} {
       set better 0
     }
   }
+  if {$better && ![regexp {^(SDF|DFF)} $master] && [port_skew] > $::port_skew_limit} {
+    set better 0
+  }
   if {!$better} {
     replace_cell $inst [lindex [get_lib_cells */$master] 0]
     return 0
@@ -170,7 +190,7 @@ proc trim_paths {kind margin} {
   return $paths
 }
 
-proc clock_candidates {flop other} {
+proc clock_candidates {flop other {port_buffers 0}} {
   set shared {}
   if {$other ne ""} {
     foreach buffer [clock_buffers $other] {
@@ -180,7 +200,7 @@ proc clock_candidates {flop other} {
   set candidates {}
   foreach buffer [clock_buffers $flop] {
     set name [get_full_name $buffer]
-    if {![dict exists $shared $name] && ![dict exists $::port_clock_buffers $name]} {
+    if {![dict exists $shared $name] && ($port_buffers || ![dict exists $::port_clock_buffers $name])} {
       lappend candidates $buffer
     }
   }
@@ -232,7 +252,7 @@ for {set round 0} {$round < 3} {incr round} {
       lappend candidates [list $launch 1]
     }
     lappend candidates [list $capture 1]
-    foreach buffer [clock_candidates $capture $launch] {
+    foreach buffer [clock_candidates $capture $launch 1] {
       lappend candidates [list $buffer -1]
     }
     foreach candidate $candidates {
@@ -245,5 +265,5 @@ for {set round 0} {$round < 3} {incr round} {
 
 puts "TRIM: [dict size $kept] cells swapped, SLVT [format %.1f [vt_slvt_percent]]%"
 report_stage $stage
-puts "TRIM RESULT: [format_timing [timing_now]]"
+puts [format "TRIM RESULT: %s, port skew %.1f ps" [format_timing [timing_now]] [port_skew]]
 write_db $output
