@@ -432,6 +432,15 @@ placed core.
      - n/a
      - 0 markers (run top 20's wires)
      - 31 cells swapped; 2 slew pins at SS; port skew 43.1 ps at SS
+   * - top 24
+     - opl_top, run top 20's swapped database; third ECO round with the port registers' clock leaves under a port-skew guard (4aa9d21), eight threads
+     - ECO round, final, GDS; ``signoff`` whole: SIGNOFF OPEN (27 passed; size, electrical)
+     - +1.4 (sign-off, SS)
+     - 0.0
+     - +5.1 (sign-off, FF); +7.6 (TT)
+     - n/a
+     - 0 markers (run top 20's wires)
+     - 31 cells swapped; 2 slew pins at SS; port skew 43.3 ps at SS, 40.0 at TT
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

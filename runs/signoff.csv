@@ -33,8 +33,8 @@ opl_top,exceptions,12
 opl_top,hold_slack_ns,0.005085
 opl_top,max_delays_ns,0.889
 opl_top,period_ns,0.889
-opl_top,power_mw,212.962
-opl_top,setup_slack_ns,-0.017549
+opl_top,power_mw,212.942
+opl_top,setup_slack_ns,0.001375
 opl_top,synth_cells,88263
 opl_top,timed_endpoints,59772
 opl_top,wire_length_um,957323

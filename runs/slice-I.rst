@@ -62,6 +62,10 @@ swaps, and not the paths after it. The third ECO round (``flow/eco_trim.tcl``) n
     TRIM SETUP ROUND 0: 5 endpoints within 0 ps, setup 0.1 ps (TNS 0.0), hold 12.2 ps (TNS 0.0), 0 slew misses
     TRIM: 5 cells swapped, SLVT 3.6%
 
+With the flow of 4aa9d21, whose third round may also slow the port registers' clock buffers under a
+port-skew guard, the round made the same five swaps and wrote the same ``6_3_eco.odb`` byte for byte
+(port skew 29.3 ps), so the final stage and the sign-off below stand for the current flow.
+
 The hold swap itself sits in ``flow/vt_swap.tcl``, which the top's first two ECO rounds read as well;
 it is left as it is, since a change there runs the top's first ECO round again (1 h 39 min).
 

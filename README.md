@@ -10,15 +10,15 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 
 The design is **not signed off** as a whole. The slice passes `signoff` whole in both modes: run
 slice I, built again from the floorplan with the current flow, gives `SIGNOFF PASS` (27 checks passed,
-`runs/slice-I.rst`), as runs slice G and H did with the flow of their time. The top of run top 23 is
+`runs/slice-I.rst`), as runs slice G and H did with the flow of their time. The top of run top 24 is
 run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
 routes the whole top again from its guides) with a third ECO round that gives 31 flops and clock
 buffers another threshold flavour and changes no wire. The whole `signoff` run on it, in both modes,
-gives **SIGNOFF OPEN** (26 checks passed, among them routing, DRC, LVS, IR drop, clocks, crossings,
-equivalence, gate-level simulation and mutants; 1,747 s), which is not a sign-off: only `SIGNOFF PASS`
-is. Three checks stay open, each with its row in `signoff/pending`: slack (setup -17.5 ps at SS on 8
-endpoints, every one from `ing1_tvalid` into slice 1's ingress skid registers; hold passes), electrical
-(2 slew pins at SS) and size (82,392 cells against 54,000).
+gives **SIGNOFF OPEN** (27 checks passed, among them slack, routing, DRC, LVS, IR drop, clocks,
+crossings, equivalence, gate-level simulation and mutants; 1,815 s), which is not a sign-off: only
+`SIGNOFF PASS` is. Setup and hold pass at every corner (setup +1.4 ps at SS, hold +5.1 ps at FF). Two
+checks stay open, each with its row in `signoff/pending`: electrical (2 slew pins at SS) and size
+(82,392 cells against 54,000).
 
 The top has been built again from synthesis on the slice of run slice H (runs top 14 to 17;
 `runs/top-rebuild.rst`), with the changes made since run top 6: the bump-aligned M8/M9 mesh, ungated
@@ -43,46 +43,48 @@ wire taken off and the top routed again from its guides, 0 markers after 13 pass
 twelve threads, then a round of threshold swaps (setup -75.0 to -20.7 ps). Run top 23 adds a third
 round (`flow/eco_trim.tcl`, 6702a36 and d74697a) that steps the flops and clock buffers of the paths
 still missing to another flavour, which moves no cell and no wire: hold from -13.8 to +5.1 ps and setup
-from -20.7 to -17.4 ps. The top's figures below are those of run top 23's whole `signoff` run unless a
-row names another run.
+from -20.7 to -17.4 ps. In run top 24 the round may also slow the clock leaves above the port registers
+while their skew from the registers' mean holds (4aa9d21), and setup closes (+0.4 ps in the flow, +1.4
+ps at sign-off). The top's figures below are those of run top 24's whole `signoff` run unless a row
+names another run.
 
-![The routed top of run top 20, whose wires run top 23 keeps: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
+![The routed top of run top 20, whose wires runs top 23 and 24 keep: the four slices' abstracts west and east, the spine with the eight SRAMs, the channel band across the middle](runs/opl_top_route.png)
 
 ## Targets and results
 
 Figures come from the RTL of commit 3017ac5 (frozen) and the flow of the run that each row names. The
 slice that `signoff` judged last is run slice I: the flow of 04b11f1 from the floorplan on and the third
-ECO round of d74697a (`runs/slice-I.rst`); runs slice G and H, with the flow of 471a2c3 and before,
-passed as well, and the top is built on slice H's views. The top that `signoff` judged is run top 23:
+ECO round of d74697a, which 4aa9d21 repeats byte for byte (`runs/slice-I.rst`); runs slice G and H, with the flow of 471a2c3 and before,
+passed as well, and the top is built on slice H's views. The top that `signoff` judged is run top 24:
 synthesis to the tree of run top 14 (flow of 1f944c2), the global and detailed route of 30146e3 (run
-top 17), the first two ECO rounds of 7080e9c (run top 20), the third ECO round of 6702a36, which
-d74697a repeats byte for byte, and the final stage of 02e51ff. The run table
+top 17), the first two ECO rounds of 7080e9c (run top 20), the third ECO round of 4aa9d21 and the final
+stage of 02e51ff. The run table
 and records in `runs/` give the reports behind each figure. "Estimate" marks a figure that rests on
 unextracted wires or on the SRAM's typical-only model.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 889 ps at SS, 27 ps uncertainty, 5% derate | setup +1.6 ps, hold +12.0 ps (sign-off, extracted, worst over SS, TT and FF); slices G and H read +14.2 and +6.6 ps | slice I, `signoff` |
-| Core clock, top | same | setup -17.5 ps (SS, functional mode, 8 endpoints, 0.088 ns in all, every one from `ing1_tvalid` into slice 1's ingress skid registers), **missed**; hold +5.1 ps (FF), +7.6 ps (TT), passes in both modes; shift-mode setup passes. Run top 20's were -20.7 ps (13 endpoints) and -13.8 ps | top 23 final, `signoff` whole (`runs/top-rebuild.rst`) |
-| Port skew | at most 5% of the period (44.45 ps) from the registers' mean | slice 29.3 ps (slice I; slices G and H 29.5 ps at FF); top 43.1 ps at SS (the earliest port register, `g_slice[3].u_egress.skid_data[62]`; run top 20 40.5 ps), 34.4 ps at TT, 38.3 ps at FF; passes at every corner | slice I, top 23, `signoff` |
-| Slew | Liberty limits | slice: no pin over its limit (worst 0.2829 ns); top: 2 pins over at SS in both modes, **missed**, the worst 0.3302 ns on `_085266_/B` against 0.32, one net that a BUFx2 repeater drives; TT and FF pass (run top 17: 14 pins at SS and 2 at TT and FF; run top 16: 160 at SS) | slice I, top 23 final, `signoff` |
+| Core clock, top | same | setup +1.4 ps (SS), hold +5.1 ps (FF), +7.6 ps (TT), in both modes, extracted; runs top 20 and 23 read -20.7 and -17.5 ps of setup, run top 20 -13.8 ps of hold | top 24 final, `signoff` whole (`runs/top-rebuild.rst`) |
+| Port skew | at most 5% of the period (44.45 ps) from the registers' mean | slice 29.3 ps (slice I; slices G and H 29.5 ps at FF); top 43.3 ps at SS (the earliest port register, `g_slice[3].u_egress.skid_data[62]`; run top 20 40.5 ps), 40.0 ps at TT and 39.2 ps at FF (the latest, `g_slice[1].u_ingress.skid_data[39]`); passes at every corner | slice I, top 24, `signoff` |
+| Slew | Liberty limits | slice: no pin over its limit (worst 0.2829 ns); top: 2 pins over at SS in both modes, **missed**, the worst 0.3302 ns on `_085266_/B` against 0.32, one net that a BUFx2 repeater drives; TT and FF pass (run top 17: 14 pins at SS and 2 at TT and FF; run top 16: 160 at SS) | slice I, top 24 final, `signoff` |
 | Throughput | 8 samples per cycle | 8.000 (workload run, 20 windows after the delay lines fill) | `signoff` bench, both levels |
 | Pass length | at most 128 cycles from a window's last record | 125 cycles (`PASS_MAX`), 126 from the record at the slice pins | `checks/bisection` |
 | Bisection step | at most 8 cycles | module 4, radio 8 | `checks/bisection` |
-| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 154.2 um from its reader | `checks/bank_read.tcl` on the final tops of runs top 17, 20 and 23 |
-| SLVT share | at most 28% of cells | slice 3.6% (slice I final); top 11.06% of 106,555 (final), whole design 6.15% of 312,975 (run top 20: 11.05%) | `checks/vt_mix.tcl`, slice I, top 23 final |
+| Bank read | at most 4 cycles, equal for every bank | 3 cycles for all eight banks, the farthest (bank 6) 154.2 um from its reader | `checks/bank_read.tcl` on the final tops of runs top 17, 20, 23 and 24 |
+| SLVT share | at most 28% of cells | slice 3.6% (slice I final); top 11.06% of 106,555 (final), whole design 6.15% of 312,975 (run top 20: 11.05%) | `checks/vt_mix.tcl`, slice I, top 24 final |
 | Slice utilization | 54% at the start | 54.0% floorplan, 61.4% routed | slice D, slice G |
 | Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 597 (the scan stage's chain report and the check agree; 592 stood here before); every chain shifts, on run top 20's final netlist too | `checks/scan_shift` |
 | Idle power | at most 15% of full load | slice 5.87% (routed slices H and I); whole design 11.12% (routed tops of runs top 17, 20 and 23, with routed slice H, each with its extracted SPEF; standard cells and clock, SRAMs apart; run top 6 with slice G read 8.91%) | `checks/idle_power`, runs top 17, 20 and 23 |
-| Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; tops 16, 17, 20 and 23 final, `signoff` whole |
+| Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; tops 16, 17, 20, 23 and 24 final, `signoff` whole |
 | Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G and slice H, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the ECO's detailed route, sign-off's routing (6 of 6 items), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G and slice I; top 23 final, `signoff` whole |
+| DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the ECO's detailed route, sign-off's routing (6 of 6 items), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G and slice I; top 24 final, `signoff` whole |
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
-| Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 23, `signoff`; top 6 synthesis, `make opl_top-size` |
+| Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 24, `signoff`; top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slices H and I, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20, the same survivors in runs top 20 and 23 | slices G, H and I `signoff`; top 23 `signoff` |
-| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in the runs of slices G and I, 28 with the record check in slice H's); top: **SIGNOFF OPEN**, 26 passed, 3 open (size, slack, electrical), 1,747 s (`runs/top-rebuild.rst`); runs top 17 and 20 read the same verdict | slices G, H and I, top 23 final |
+| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slices H and I, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20, the same survivors in runs top 20, 23 and 24 | slices G, H and I `signoff`; top 24 `signoff` |
+| Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in the runs of slices G and I, 28 with the record check in slice H's); top: **SIGNOFF OPEN**, 27 passed, 2 open (size, electrical), 1,815 s (`runs/top-rebuild.rst`); runs top 17, 20 and 23 left slack open as well | slices G, H and I, top 24 final |
 
 ## Status
 
@@ -171,48 +173,47 @@ Closed in this state of the repository:
   6da12ee to d74697a): on the paths still missing it steps the launching flop, the capturing flop and
   the clock buffers that the two do not share to another threshold flavour, keeps a step only if
   nothing else gets worse, leaves the port registers' clock as it is, and reads the constraints again
-  after each round. On run top 20 it closed hold (-13.8 to +5.1 ps at FF, 31 cells) and the solver
-  lane products (run top 23, `runs/top-rebuild.rst`); both levels finish from it.
+  after each round. Every clock-buffer step stays only while the port registers keep within 5% of
+  the period less 1 ps of the registers' mean, and under that guard the clock leaves of the port
+  registers may get slower for setup (4aa9d21). On run top 20's database it closed hold (-13.8 to
+  +5.1 ps at FF) and setup (-20.7 to +1.4 ps at sign-off) with 31 cells (run top 24,
+  `runs/top-rebuild.rst`); both levels finish from it.
 - The slice rebuilds with the current flow and signs off: run slice I, from the floorplan with the
   flow of 04b11f1 and the third ECO round of d74697a, `SIGNOFF PASS` (27 passed; setup +1.6 ps, hold
   +12.0 ps), and the slice's own checks pass on it (`runs/slice-I.rst`).
 
 Open, with the figure that stands:
 
-- Top sign-off (run top 23, whole run): slack, electrical and size stay open, each with its row in
+- Top sign-off (run top 24, whole run): electrical and size stay open, each with its row in
   `signoff/pending`; no other check fails. The top is not signed off.
-- Top setup: -17.5 ps at SS on 8 endpoints (0.088 ns in all), every one a path from `ing1_tvalid` into
-  slice 1's ingress skid registers (`skid_data[64]` the worst). The port drives the enables of 136
-  flops after a port wire of about 170 um and a chain of six buffers from the setup repairs; the
-  flops are SLVT since the third ECO round, which leaves the port registers' clock alone. A trial that
-  stepped those registers' nine clock leaves to L read -12.9 ps with the port skew unchanged, and to R
-  -4.5 ps with one register 57.2 ps after the mean, over the 44.45 ps allowed; it is not in the flow.
-  The RTL change that takes the port out of the skid register's enable was built in run top 18 and
-  taken back (RTL freeze, below).
 - Top slew: 2 pins over the limit at SS (`_085266_/B` 0.3302 ns, `_085269_/A1` 0.33 ns, against 0.32),
   in both modes, on one net that a BUFx2 repeater drives over about 166 um; TT and FF pass. Its driver
   is SLVT already, and the rounds after the full route change flavours only.
-- Port skew at the top has 1.4 ps left at SS (43.1 ps against 44.45): the third ECO round's slower
-  buffers in the solver's gated tree moved the registers' mean 2.5 ps later, away from the earliest
-  port register.
+- Port skew at the top has 1.1 ps left at SS (43.3 ps against 44.45) and 4.4 ps at TT: the third ECO
+  round's slower buffers moved the registers' mean later, away from the earliest port register, and
+  made slice 1's ingress skid registers the latest at TT and FF. The round keeps 1 ps at SS and FF and
+  does not load TT.
 - An ECO that adds cells needs a route: the full route of the first round moves every wire, the
   clock's too, and the incremental route of run top 21 did not come out clean (DRT-1231 twice, more
-  violations after each first pass). The slew pins and the ingress valid paths wait for one of them.
+  violations after each first pass). The slew pins wait for one of them.
 - The top's tree of run top 14 predates 351cf46 and the top stands on slice H's views, so `make` from
   a clean checkout builds the top again from its floorplan on slice I's views; that build has not been
   run. In run slice I the second ECO round's hold swap cost the reset paths 8.2 ps of setup, which
   the third round gave back; the hold swap (`flow/vt_swap.tcl`) is left as it is, since the top's first
   ECO round reads it too.
-- Top: its size is 82,392 cells at sign-off (runs top 17, 20 and 23) against 54,000 allowed (`signoff/pending`). That size is also what
+- Top: its size is 82,392 cells at sign-off (runs top 17, 20, 23 and 24) against 54,000 allowed (`signoff/pending`). That size is also what
   fills the spine.
 - Flat timing across both levels (own check `checks/flat_timing.tcl`, each mode and corner in a
-  session of its own, on run top 23's final netlist and SPEF with slice H's netlist and SPEF in each
-  slice): `func` at FF hold -3.2 ps at 1 endpoint, `scan_in[46]` into `u_slice3`'s `egr_tdata[37]`
-  `SI` (run top 20: -1.5 ps), which the top alone reads met through the slice's view; `func` at SS
-  (setup +1.0 ps, the `ing*` ports included), `shift` at SS and `shift` at FF pass. Run top 20 read
-  `func` SS setup -20.7 ps and hold -13.8 ps at FF in both modes. These four sessions and the other
-  own checks of run top 23 (bank read, Vt mix, clock tree, scan shift, idle power, all passing) ran on
-  their own; `checks/run_all.sh` was last run whole on run top 17 (`runs/top-rebuild.rst`).
+  session of its own, on run top 24's final netlist and SPEF with slice H's netlist and SPEF in each
+  slice): `func` at FF hold -4.8 ps at 4 endpoints, three ingress data ports into their skid registers
+  (`ing1_tdata[2]` -4.8 ps, `ing0_tdata[4]` -2.5 ps, `ing1_tdata[16]` -0.9 ps) and `scan_in[46]` into
+  `u_slice3`'s `egr_tdata[37]` `SI` (-3.1 ps); sign-off, which times the top alone, reads them met. Flat,
+  the register that the port budgets count from is picked among the slices' registers too, and the third
+  round's slower leaves above slice 1's skid registers took the flat `ing*` hold from +6.5 ps (run top
+  23) to -4.8 ps. `func` at SS, the test of review finding R9, passes with slack on every `ing*` and
+  `egr*` port (setup +19.3 and +21.0 ps, hold +28.3 and +66.1 ps), and `shift` at SS and FF pass. These
+  four sessions and the other own checks of run top 24 (bank read, Vt mix, clock tree, scan shift, idle
+  power) ran on their own; `checks/run_all.sh` was last run whole on run top 17 (`runs/top-rebuild.rst`).
 - At a release only the design's own bench counts, and there the slice's mutant score is 25 of 30
   (83.3%); the check passes.
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
@@ -265,8 +266,9 @@ run top 14 over the whole spine (setup -111.2 ps after the tree against -39.3, t
 longer at the ingress valid ports), and was stopped at its global route. Commit 5ee6c95 took the RTL
 back to 3017ac5. The ECO's buffer repair on run top 17's routed database read those paths met after
 legalisation (runs top 19 and 20), but after its full route they read -18.4 ps at sign-off (run top
-20), and -17.5 ps after the third ECO round (run top 23), so they stay open. The change stays a
-candidate for the next build of the top from synthesis.
+20) and -17.5 ps after the third ECO round (run top 23). They meet since that round may slow the
+clock leaves of those registers (run top 24, +1.4 ps at sign-off), at the cost of ingress hold read
+flat at FF (Open). The change stays a candidate for the next build of the top from synthesis.
 
 ## Layout of the repository
 
