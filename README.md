@@ -76,7 +76,7 @@ unextracted wires or on the SRAM's typical-only model.
 | Slice utilization | 54% at the start | 54.0% floorplan, 61.4% routed | slice D, slice G |
 | Outlines | slice at 54%, top about 1.6:1 | slice core 166.4 x 128.0 um (die 167.2 x 129.1), top 444.9 x 271.1 um (1.64:1) | slice D, top 6 |
 | Scan chains | at most 700 flops | slice 12 chains of at most 577, top 22 core and 2 APB chains of at most 597 (the scan stage's chain report and the check agree; 592 stood here before); every chain shifts, on run top 20's final netlist too | `checks/scan_shift` |
-| Idle power | at most 15% of full load | slice 5.87% (routed slices H and I); whole design 11.12% (routed tops of runs top 17, 20 and 23, with routed slice H, each with its extracted SPEF; standard cells and clock, SRAMs apart; run top 6 with slice G read 8.91%) | `checks/idle_power`, runs top 17, 20 and 23 |
+| Idle power | at most 15% of full load | slice 5.87% (routed slices H and I); whole design 11.11% (routed top of run top 24 with routed slice H, each with its extracted SPEF; standard cells and clock, SRAMs apart; runs top 17, 20 and 23 read 11.12%, run top 6 with slice G 8.91%) | `checks/idle_power`, run top 24 |
 | Static IR drop | 1% slice, 2% top | slice 0.20% (1.40 mV) on VDD, 0.18% on VSS; top 1.67% (11.7 mV) on VDD and 1.69% (11.8 mV) on VSS with the bump-aligned M8/M9 mesh and the 180 source points of the bump array (run top 6's thin straps had 9.07% and 17.19%, `runs/top-power-grid.rst`) | slice G; tops 16, 17, 20, 23 and 24 final, `signoff` whole |
 | Power, slice | (no limit) | 37.9 mW on the workload at TT, 25.5 mW of it the SRAMs at 1.2 mW each (estimate) | slice G and slice H, `signoff` |
 | DRC, LVS | no class of error beyond a stock block's | slice: DRC pass (0 judged markers on 45 of 221 windows), LVS pass; top: 0 markers after the ECO's detailed route, sign-off's routing (6 of 6 items), DRC (252 of 1,260 windows) and LVS (metal and vias traced to the cells' pins) pass | slice G and slice I; top 24 final, `signoff` whole |
@@ -307,7 +307,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the ECO rounds that route take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 02e51ff with an empty HOME: 13 passed,
-0 failed, in 11 min 11 s, beside the top's third ECO round on twelve threads; the later commits change
+(`.ci/run`, which calls `make test`) passed on a clean clone of 8010c5c with an empty HOME: 13 passed,
+0 failed, in 10 min 23 s, beside the top's idle-power check on ten threads; the later commits change
 only this file and run records. Its four step groups run side by side; the top's function checks are
 the longest.
