@@ -22,9 +22,10 @@ Clock          Mission mode                      Scan shift
 
 The two clocks are asynchronous and need no phase relation. Both must run
 whenever a reset is applied or released, because each domain learns of the
-other's reset through a synchronizer. ``scan_en`` must be tied to the test
-controller and held low in mission mode, since it also forces every clock
-gate open.
+other's reset through a synchronizer. ``apb_clk`` may stop while no command
+is in flight, and traffic runs on with the active set. ``scan_en`` must be
+tied to the test controller and held low in mission mode, since it also
+forces every clock gate open.
 
 
 Resets
@@ -110,14 +111,17 @@ Back-pressure
   one stalled egress stalls all four ingress streams in turn. CFR must
   tolerate ``tready`` low for as long as the egress stall lasts.
 Hold
-  A stream that runs a full window ahead of the slowest one is held with
+  A stream that runs a full window ahead of the slowest one is held. It
+  takes up to two more beats, which wait in the block, and then keeps
   ``tready`` low until the others catch up. The streams therefore need not
   be cycle-aligned, and a skew of a few samples costs nothing. CFR may drive
   the four streams independently or in lock step.
 Drain
-  During a drain a stream's ``tready`` is low for at least 2,048 cycles
-  (1.8 us), and its egress carries the last 256 samples per antenna with
-  ``tlast`` on the final beat. The uplink gap covers this.
+  During a drain a stream takes up to two more beats, which wait in the
+  block, and then keeps ``tready`` low until the drain feed has ended, at
+  least 2,048 cycles (1.8 us) after ``tlast``. Its egress carries the last
+  256 samples per antenna with ``tlast`` on the final beat. The uplink gap
+  covers this.
 Throughput
   With egress ready the block accepts a beat on every stream in every cycle,
   8 samples per cycle against the radio's 7.0 samples per cycle at

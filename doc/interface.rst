@@ -186,9 +186,11 @@ exceed their caps.
 
 Every stream must carry the same number of samples per antenna between two
 ``tlast`` beats, and every antenna of a stream must be present in every
-window. With unequal counts the windows of different streams still align by
-count, but a slice that ends up a window ahead is held (see "Hold") until the
-other streams catch up, and this can keep its drain open into the next slot.
+window except the last window before ``tlast``, which may be partial and may
+lack antennas. The drain pads it. With unequal counts the windows of
+different streams still align by count, but a slice that ends up a window
+ahead is held (see "Hold") until the other streams catch up, and this can
+keep its drain open into the next slot.
 
 tlast
 ~~~~~
@@ -208,24 +210,28 @@ drain, hold or reset in progress, every stream accepts a beat in every cycle,
 which is 8 samples per cycle for the block. The radio needs 7,864 Msps of the
 9,000 Msps that this gives.
 
-``ing<s>_tready`` is low while the core is in reset, while no active
-configuration is loaded, during the drain of slice s, while slice s is held,
-and when slice s has no egress credit left. The slice pipeline never stalls.
-Instead, a slice accepts a beat only when its egress buffer has room for
-every beat in flight, so a low ``egr<s>_tready`` stops ``ing<s>_tready``
-after a bounded number of beats and no beat is lost. The other three streams
-then run on until they are a full window ahead and are held in turn.
+``ing<s>_tready`` is low while the core is in reset and while no active
+configuration is loaded. During the drain of slice s, while it is held and
+when it has no egress credit left, the slice refuses beats, and the top's
+register slice takes up to two more before ``ing<s>_tready`` falls. The
+slice pipeline never stalls. Instead, a slice accepts a beat only when its
+egress buffer has room for every beat in flight, so a low ``egr<s>_tready``
+stops ``ing<s>_tready`` after a bounded number of beats and no beat is lost.
+The other three streams then run on until they are a full window ahead and
+are held in turn.
 
 Hold
 ~~~~
 
 The top counts the records that each slice has delivered (one per antenna
 and window, counted on lane 0). While slice s has delivered at least one full
-window (8 records per lane) more than the slowest slice, slice s is held: its
-ingress ``tready`` stays low and its drain feed stops. Hold keeps the four
-streams within one window of each other whatever the egress back-pressure,
-so the window store (64 windows) is never overwritten before it has been
-read. Hold is released as soon as the difference falls below 8 records.
+window (8 records per lane) more than the slowest slice, slice s is held: it
+refuses ingress and its drain feed stops. Hold keeps the four streams within
+one window of each other whatever the egress back-pressure, so the window
+store (64 windows) is never overwritten before it has been read. A held
+slice still delivers the records of beats already accepted, so its lead
+stays below 16 records per lane. Hold is released as soon as the difference
+falls below 8 records.
 
 Egress content
 ~~~~~~~~~~~~~~
@@ -266,11 +272,11 @@ slot. ``egr<s>_tlast`` is set on the last egress beat of the drain and on no
 other beat. The order of egress beats across antennas inside a drain is free.
 
 The zero windows also produce records, so the top keeps computing gains for
-the tail. When the drain has ended and the pipeline, egress buffer and record
-path are empty, the slice is idle and ingress opens again. The next slot
-continues the counts from E. Its first 256 egress samples per antenna are
-the drain zeros, so every slot leaves as 256 zero samples per antenna
-followed by exactly the slot's real samples.
+the tail. Ingress opens again in the cycle after the drain feed's last zero
+beat. Once the pipeline, egress buffer and record path are also empty, the
+slice is idle. The next slot continues the counts from E. Its first 256
+egress samples per antenna are the drain zeros, so every slot leaves as 256
+zero samples per antenna followed by exactly the slot's real samples.
 
 
 Core reset and resynchronization
@@ -510,7 +516,7 @@ position k within it, with weight index i = 8b + k.
      - LEVEL_TOTAL
      - RO
      - 0
-     - [7:0] radio level L_t of the last pass
+     - [7:0] radio level L_t
    * - 0x018
      - LEVEL_MODULE_LO
      - RO
@@ -628,10 +634,12 @@ Commit
   ``shadow_valid``.
 Capture
   The core returns the events collected since the previous capture (ORed
-  into STATUS bits [2:0]), the levels of the last pass, PASS_MAX,
-  WINDOW_COUNT, COMMIT_WINDOW and ``cfg_loaded``. The core restarts its
-  event collectors in the cycle that it samples them. An event in that cycle
-  is returned by this capture and again by the next one.
+  into STATUS bits [2:0]), the levels, PASS_MAX, WINDOW_COUNT,
+  COMMIT_WINDOW and ``cfg_loaded``. The levels are those of the latest pass
+  that has reached its write-back, which can be one more than WINDOW_COUNT
+  counts. The core restarts its event collectors in the cycle that it
+  samples them. An event in that cycle is returned by this capture and again
+  by the next one.
 Store read
   The core reads the word at STORE_ADDR from the bank that STORE_ADDR
   names, at the lowest priority, and returns it to STORE_DATA_LO and
@@ -640,8 +648,9 @@ Store read
 A store word holds both antennas of pair q (antennas 2q and 2q + 1 of the
 bank) for one window as ``{gain_b[13:0], power_b[17:0], gain_a[13:0],
 power_a[17:0]}``, with a = 2q in the low half. The window field is the
-window number modulo 64. The gain fields are 0 until the solver has written
-the raw gains of that window back.
+window number modulo 64. A word not written since the core reset reads back
+whatever the SRAM holds. Once a window's records are written, its gain
+fields are 0 until the solver has written the raw gains back.
 
 COMMIT_WINDOW is the number of passes run when the commit applied.
 Passes run in window order from window 0, so this is the window of the
@@ -773,8 +782,7 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside its
 own domain. Control and valid flops use a synchronous reset from the domain's
 synchronizer, and datapath registers and SRAM contents are not reset. No
-output depends on a value that was not written after reset, so the random
-state in which the datapath starts never reaches a port.
+stream output depends on a value that was not written after reset.
 
 Each reset must be held low for at least 8 ``apb_clk`` cycles (80 ns), with
 both clocks running. A shorter reset, or one with a stopped clock, has no
