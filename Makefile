@@ -26,7 +26,7 @@ bench:
 	bash tests/run_bench.sh
 
 # The same testbench on an 8-lane build, from a copy of the sizing package with LANES = 8.
-BENCH8_TESTS = workload slots reset_peak map_swap order stall core_reset skew caps resets full_scale
+BENCH8_TESTS = workload slots reset_peak map_swap order stall core_reset skew caps resets full_scale reload
 bench8:
 	mkdir -p build/tb8
 	sed -E 's/^(  parameter int LANES = )16;/\18; /' rtl/opl_pkg.sv > build/tb8/opl_pkg.sv

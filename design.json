@@ -86,7 +86,8 @@
       "+test=core_reset",
       "+test=skew",
       "+test=caps",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=skew",
       "+test=caps",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reload"
     ],
     "instance": "dut.u_slice0"
   },

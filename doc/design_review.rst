@@ -202,6 +202,8 @@ unless the row names another run.
      - ``test=core_reset``: a shadow write without a commit, then a core
        reset, ingress stays closed until the commit. ``test=resets``: an
        APB reset, then later a core reset alone, with the same checks.
+       ``test=reload``: a capture or a shadow write in each cycle from the
+       core reset's release to the end of the reload.
    * - S6
      - With ``tlast`` at the end of every transmit slot, each of several
        consecutive downlink slots starts a drain, which refuses ingress for

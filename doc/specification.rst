@@ -810,12 +810,15 @@ Test                Checks
 ``resets``          Reset lengths, APB reset alone, random start state, each
                     cycle of a command handshake, access in the first cycle
                     after each reset.
+``reload``          After a core reset with ``shadow_valid`` set, a STATUS
+                    read, a capture and a CAP_TOTAL write in each cycle
+                    from the release to the end of the reload (S5).
 ==================  =========================================================
 
 ``make bench8`` runs the same testbench on an 8-lane build, against a copy
 of the sizing package with ``LANES`` = 8 and 8-lane cases from the model, and
 adds ``full_scale`` (every sample of a window at full scale, so the window
-sum is exactly 2^36 and the record 131,072). Ten of its eleven runs pass.
+sum is exactly 2^36 and the record 131,072). Eleven of its twelve runs pass.
 ``order`` fails at 8 lanes: with a lag of 5 windows, two-window bursts make
 gains arrive after their window has started, ``gain_late`` is raised, and the
 windows around the breach leave above their caps. This is an open item of the

@@ -74,6 +74,7 @@ module opl_apb_regs (
   logic         core_alive_previous;
   logic         reload_pending;
   logic         command_free;
+  logic         reload_issue;
   logic         status_busy;
   logic         map_permutation;
   logic         command_write;
@@ -205,8 +206,11 @@ module opl_apb_regs (
   end
 
   // COMMAND ISSUE
-  // Software commands go first; a reload after a core reset waits for a free channel.
-  assign command_free = !channel_busy & core_alive;
+  // A reload is pending from the core's reset, while the shadow set holds a committed configuration, until
+  // it is issued. Software commands are refused while it is pending, and it is issued in the first cycle
+  // with the core alive, the channel free and no shadow write accepted. An accepted shadow write cancels it.
+  assign command_free = !channel_busy & core_alive & !reload_pending;
+  assign reload_issue = reload_pending & shadow_valid & !channel_busy & core_alive & !shadow_write;
   assign status_busy = channel_busy | !core_alive | reload_pending;
 
   always_comb begin
@@ -230,7 +234,8 @@ module opl_apb_regs (
         issue = 1'b1;
         issue_code[STORE_READ] = 1'b1;
       end
-    end else if (reload_pending && shadow_valid && command_free) begin
+    end
+    if (reload_issue) begin
       issue = 1'b1;
       issue_code[COMMIT] = 1'b1;
     end
@@ -258,10 +263,10 @@ module opl_apb_regs (
         sticky <= sticky | sticky_set;
       end
       core_alive_previous <= core_alive;
-      if (!core_alive_previous && core_alive && shadow_valid) begin
-        reload_pending <= 1'b1;
-      end else if (!shadow_valid || (issue && !command_write)) begin
+      if (!shadow_valid || reload_issue || (shadow_write && !channel_busy)) begin
         reload_pending <= 1'b0;
+      end else if (!core_alive) begin
+        reload_pending <= 1'b1;
       end
     end
   end

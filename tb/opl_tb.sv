@@ -1186,6 +1186,187 @@ module opl_tb;
     run_slot(3);
   endtask
 
+  // RELOAD AFTER A CORE RESET
+  localparam int ACCESS_STATUS = 0;
+  localparam int ACCESS_COMMAND = 1;
+  localparam int ACCESS_SHADOW = 2;
+
+  function automatic string access_name(int kind);
+    if (kind == ACCESS_STATUS)
+      return "STATUS read";
+    if (kind == ACCESS_COMMAND)
+      return "CMD write";
+    return "CAP_TOTAL write";
+  endfunction
+
+  // Polls STATUS until busy has read 0 four times. Once busy has fallen after a core reset, nothing
+  // but a software command may raise it again.
+  task automatic watch_busy(input string label, input bit idle_first);
+    int idle_reads;
+    int polls;
+    idle_reads = idle_first ? 1 : 0;
+    polls = 0;
+    while (idle_reads < 4 && polls < 1000) begin
+      call(OP_READ, STATUS);
+      polls++;
+      if (!status[ST_BUSY]) begin
+        idle_reads++;
+      end else if (idle_reads > 0) begin
+        fail($sformatf("%s: STATUS.busy read 0 and then 1 with no command written", label));
+        idle_reads = 0;
+      end
+    end
+    if (idle_reads == 0)
+      fail($sformatf("%s: STATUS.busy still set after %0d polls", label, polls));
+  endtask
+
+  // One core reset with a valid shadow set and one APB access. The offset counts apb_clk cycles from
+  // the cycle in which core_rst_n rises to the access phase. Phase 1 releases the reset 5 ns later in
+  // that cycle than phase 0, which moves the core's release against both clocks. complete tells
+  // whether the access found the reload already completed.
+  task automatic reload_access(input int kind, input int offset, input int phase, output bit complete,
+                               output byte outcome);
+    string label;
+    bit refused;
+    logic [31:0] lowered;
+    label = $sformatf("%s with its access phase %0d cycles after the core reset release (phase %0d)",
+                      access_name(kind), offset, phase);
+    lowered = field(1, F_CAP_TOTAL);
+    complete = 1'b0;
+
+    // A transfer called just after a falling edge of apb_clk has its setup phase at the next falling
+    // edge and its access phase in the cycle after.
+    @(posedge apb_clk);
+    #(1.0 + 5.0 * phase);
+    fork
+      reset_pulse(0, RESET_NS, COMMAND_SYNC);
+      begin
+        #(10.0 * (6 + offset) + 5.0 - 5.0 * phase);
+        case (kind)
+          ACCESS_STATUS: call(OP_READ, STATUS);
+          ACCESS_COMMAND: call(OP_WRITE, CMD, CMD_CAPTURE);
+          default: call(OP_WRITE, CAP_TOTAL, lowered);
+        endcase
+      end
+    join
+    commit_pending = 1'b1;
+
+    if (kind == ACCESS_STATUS) begin
+      complete = !status[ST_BUSY];
+      refused = 1'b0;
+      outcome = status[ST_BUSY] ? "b" : "-";
+      if (!status[ST_SHADOW_VALID])
+        fail($sformatf("%s: STATUS %08h, shadow_valid clear with no shadow write", label, status));
+    end else begin
+      call(OP_READ, STATUS);
+      refused = status[ST_BUSY_ERROR];
+      outcome = refused ? "r" : "a";
+    end
+
+    // The read comes three cycles after the write, well inside the handshake of an accepted capture.
+    if (kind == ACCESS_COMMAND && !refused && !status[ST_BUSY])
+      fail($sformatf("%s: neither refused with busy_error nor started, STATUS %08h", label, status));
+    watch_busy(label, !status[ST_BUSY]);
+
+    // reload completed, set unchanged
+    if (kind != ACCESS_SHADOW) begin
+      if (!status[ST_SHADOW_VALID])
+        fail($sformatf("%s: STATUS %08h after the reload, shadow_valid clear", label, status));
+      if (kind == ACCESS_COMMAND && !refused) begin
+        complete = 1'b1;
+        if (!status[ST_CORE_LOADED])
+          fail($sformatf("%s: capture accepted ahead of the reload, it returned core_loaded 0", label));
+      end
+      call(OP_CAPTURE);
+      if (!status[ST_CORE_RESET] || !status[ST_CORE_LOADED] || status[ST_BUSY_ERROR] != refused)
+        fail($sformatf("%s: STATUS %08h after a capture, expected core_reset and core_loaded set, busy_error %0d",
+                       label, status, refused));
+    end
+
+    // A refused shadow write leaves the old set to be reloaded. An accepted one cancels a reload still
+    // pending, or else finds the reload completed and the core keeping the old set.
+    if (kind == ACCESS_SHADOW) begin
+      call(OP_READ, CAP_TOTAL);
+      if (refused) begin
+        if (reply != field(0, F_CAP_TOTAL))
+          fail($sformatf("%s: refused with busy_error, but CAP_TOTAL reads %0d", label, reply));
+        if (!status[ST_SHADOW_VALID])
+          fail($sformatf("%s: refused with busy_error, STATUS %08h after the reload, shadow_valid clear", label, status));
+        call(OP_CAPTURE);
+        if (!status[ST_CORE_LOADED])
+          fail($sformatf("%s: refused with busy_error, STATUS %08h after a capture, core_loaded clear", label, status));
+      end else begin
+        if (reply != lowered)
+          fail($sformatf("%s: accepted, but CAP_TOTAL reads %0d, written %0d", label, reply, lowered));
+        shadow[CAP_TOTAL >> 2] = lowered;
+        if (status[ST_SHADOW_VALID])
+          fail($sformatf("%s: accepted, STATUS %08h, shadow_valid set with the write not committed", label, status));
+        call(OP_CAPTURE);
+        if (status[ST_CORE_LOADED]) begin
+          complete = 1'b1;
+        end else begin
+          outcome = "c";
+          expect_no_reload(label);
+          call(OP_CONFIGURE, 0);
+          call(OP_COMMIT);
+        end
+      end
+      run_slot(0);
+    end
+
+    // committed set restored for the next reset
+    call(OP_WRITE, STATUS, 32'h3F);
+    call(OP_READ, STATUS);
+    if (!status[ST_SHADOW_VALID] || shadow[CAP_TOTAL >> 2] != field(0, F_CAP_TOTAL)) begin
+      call(OP_CONFIGURE, 0);
+      call(OP_COMMIT);
+    end
+  endtask
+
+  // STATUS reads are swept from the last five cycles of the reset and writes from its release, in both
+  // release phases, to at least 12 cycles and two cycles past the end of the reload. A slot follows
+  // each shadow write, because only that write can change the set that the core runs on, and the last
+  // access of the other two sweeps.
+  task automatic test_reload();
+    power_on(0, 200.0);
+    for (int kind = ACCESS_STATUS; kind <= ACCESS_SHADOW; kind++) begin
+      int completed;
+      int offset;
+      int first;
+      string outcomes [2];
+      completed = 0;
+      first = kind == ACCESS_STATUS ? -5 : 0;
+      outcomes = '{"", ""};
+      for (offset = first; offset <= 40 && (offset <= 12 || completed < 2); offset++) begin
+        bit complete;
+        bit both;
+        byte outcome;
+        both = 1'b1;
+        for (int phase = 0; phase < 2; phase++) begin
+          reload_access(kind, offset, phase, complete, outcome);
+          outcomes[phase] = {outcomes[phase], string'(outcome)};
+          both &= complete;
+        end
+        completed = both ? completed + 1 : 0;
+      end
+
+      // b busy, - idle, r refused, a accepted, c accepted with the reload cancelled
+      $display("[cycle %0d] reload: %s from %0d to %0d cycles after the release, phase 0 %s, phase 1 %s",
+               cycle, access_name(kind), first, offset - 1, outcomes[0], outcomes[1]);
+      if (completed < 2)
+        fail($sformatf("reload: %s still finds the reload running 40 cycles after the release", access_name(kind)));
+      if (kind != ACCESS_SHADOW)
+        run_slot(0);
+    end
+
+    // after the reload a shadow write is an ordinary one, and the next commit applies it
+    call(OP_WRITE, CAP_TOTAL, field(1, F_CAP_TOTAL));
+    shadow[CAP_TOTAL >> 2] = field(1, F_CAP_TOTAL);
+    call(OP_EXPECT, STATUS, 0, 32'h1 << ST_SHADOW_VALID | 32'h1 << ST_BUSY_ERROR);
+    call(OP_COMMIT);
+    run_slot(1);
+  endtask
+
   // SEQUENCE
   task automatic finish();
     int found;
@@ -1274,6 +1455,7 @@ module opl_tb;
       "caps": test_caps();
       "resets": test_resets();
       "full_scale": test_full_scale();
+      "reload": test_reload();
       default: fail($sformatf("unknown test %s", test));
     endcase
     idle_cycles(20);

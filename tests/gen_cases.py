@@ -291,6 +291,17 @@ def scenario_core_reset():
     ]
 
 
+def scenario_reload():
+    # The committed set limits every window by about 3 dB. The radio cap that the bench writes around
+    # the reload is a quarter of the committed one, so a core that loads it changes every gain.
+    def steady(a, w):
+        return phasor(12000 + 151 * ((a * 5 + w) % 7))
+    power = 12000 * 12000 // 16384
+    committed = config(caps=[8 * power // 2] * 8, total=64 * power // 2)
+    lowered = dict(committed, cap_total=64 * power // 8)
+    return [[Slot(2, steady, committed), Slot(2, steady, lowered)]]
+
+
 def scenario_skew():
     cfg = limiting_config()
     peaks = traffic_peaks(20, 37, 6)
@@ -431,6 +442,7 @@ SCENARIOS = {
     "skew": scenario_skew,
     "caps": scenario_caps,
     "resets": scenario_resets,
+    "reload": scenario_reload,
 }
 
 EIGHT_LANE_SCENARIOS = dict(SCENARIOS, full_scale=scenario_full_scale)
@@ -707,6 +719,11 @@ def check_intent(name, segments):
             for p in range(len(slots)):
                 if any(g >= UNITY for w in real_windows(slots, starts, p) for g in gains[w]):
                     raise AssertionError("core_reset: a real window is not limited")
+        if name == "reload":
+            committed, lowered = (list(real_windows(slots, starts, p)) for p in range(2))
+            for w, v in zip(committed, lowered):
+                if any(g >= UNITY for g in gains[w]) or any(x >= y for x, y in zip(gains[v], gains[w])):
+                    raise AssertionError("reload: the committed set or the lowered radio cap does not bind")
         if name == "full_scale":
             w = starts[0] // WIN + 2
             if result["records"][w] != [1 << 17] * 64 or max(levels[w][0]) == 255 or levels[w][1] == 255:

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/tb/verilator}
 LOGS=${LOGS:-build/tb/logs}
-TESTS=${TESTS:-"workload slots reset_peak map_swap order stall core_reset skew caps resets"}
+TESTS=${TESTS:-"workload slots reset_peak map_swap order stall core_reset skew caps resets reload"}
 PERIOD_NS=${PERIOD_NS:-0.889}
 PACKAGE=${PACKAGE:-rtl/opl_pkg.sv}
 CASES=${CASES:-tests/cases}
