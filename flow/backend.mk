@@ -124,8 +124,11 @@ $$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_DIR)/6_final.odb $$($(1)_HANDOFF)/$(1)_%.sp
 $$($(1)_HANDOFF)/$(1)_%.spef: $$($(1)_DIR)/6_final.odb
 	@mkdir -p $$(dir $$@)
 	cp $$($(1)_DIR)/6_final_$$*.spef $$@
-$$($(1)_HANDOFF)/$(1).sdc: $$($(1)_DIR)/6_final.odb flow/views.tcl constraints/$(1).sdc
-	$$(call run_stage,$(1),handoff_sdc,VIEW_DB=$$< VIEW_DIR=$$($(1)_HANDOFF) VIEW_CORNER=slow VIEW_KIND=sdc VIEW_CLOCK_TREE=1,$(OPENROAD) -exit -no_init flow/views.tcl)
+# One SDC a mode, in a session with both corners' extracted parasitics (flow/views.tcl).
+$$($(1)_HANDOFF)/$(1)_func.sdc $$($(1)_HANDOFF)/$(1)_shift.sdc: $$($(1)_HANDOFF)/$(1)_%.sdc: $$($(1)_DIR)/6_final.odb \
+  $$($(1)_HANDOFF)/$(1)_slow.spef $$($(1)_HANDOFF)/$(1)_fast.spef flow/common.tcl flow/views.tcl constraints/$(1).sdc
+	$$(call run_stage,$(1),handoff_sdc_$$*,VIEW_DB=$$< VIEW_DIR=$$($(1)_HANDOFF) VIEW_CORNER=slow VIEW_KIND=sdc VIEW_MODE=$$* \
+	  VIEW_SPEF_SLOW=$$($(1)_HANDOFF)/$(1)_slow.spef VIEW_SPEF_FAST=$$($(1)_HANDOFF)/$(1)_fast.spef,$(OPENROAD) -exit -no_init flow/views.tcl)
 $$($(1)_HANDOFF)/$(1).v: $$($(1)_DIR)/6_final.v
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
@@ -140,7 +143,7 @@ $(1)-eco: $$($(1)_DIR)/6_1_eco.odb
 $(1)-eco_vt: $$($(1)_DIR)/6_2_eco.odb
 $(1)-eco_trim: $$($(1)_DIR)/6_3_eco.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
-$(1)-handoff: $(foreach view,.lef _slow.lib _fast.lib _slow.spef _fast.spef .sdc .v .gds,$$($(1)_HANDOFF)/$(1)$(view))
+$(1)-handoff: $(foreach view,.lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc .v .gds,$$($(1)_HANDOFF)/$(1)$(view))
 endef
 
 $(foreach level,opl_slice opl_top,$(eval $(call backend_level,$(level))))

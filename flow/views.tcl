@@ -1,12 +1,34 @@
 source flow/common.tcl
 
-read_db $::env(VIEW_DB)
 set corner $::env(VIEW_CORNER)
 set view_dir $build_dir/views
 if {[info exists ::env(VIEW_DIR)]} {
   set view_dir $::env(VIEW_DIR)
 }
 file mkdir $view_dir
+
+# CONSTRAINTS
+# One SDC a mode (VIEW_MODE, func or shift), as sign-off reads the level: both corners loaded with their
+# extracted parasitics (VIEW_SPEF_SLOW, VIEW_SPEF_FAST) before the constraints are read, as the flow's
+# stages load them, since the port budgets count from the register nearest the registers' mean clock
+# arrival, picked when the constraints are read (flow/common.tcl, load_stage). The driving cells stay.
+if {$::env(VIEW_KIND) eq "sdc"} {
+  set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+  set ::clock_tree_built 1
+  load_stage $::env(VIEW_DB) 0
+  foreach spef_corner {slow fast} {
+    read_spef -corner $spef_corner $::env(VIEW_SPEF_[string toupper $spef_corner])
+  }
+  tee -variable messages [list read_sdc constraints/$design.sdc]
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
+  if {[llength $warnings]} {
+    error "constraints/$design.sdc gives [llength $warnings] timer warnings, the first: [lindex $warnings 0]"
+  }
+  write_sdc -no_timestamp $view_dir/${design}_$::env(VIEW_MODE).sdc
+  exit
+}
+
+read_db $::env(VIEW_DB)
 
 # ABSTRACT
 # Every layer that the slice uses is blocked whole, so the top routes over it on M7 only.
@@ -21,11 +43,6 @@ if {$::env(VIEW_KIND) eq "lef"} {
 set ::env(FLOW_BLOCK_VIEW) 1
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
 read_timing_libs $corner
-if {$::env(VIEW_KIND) eq "sdc"} {
-  read_sdc constraints/$design.sdc
-  write_sdc -no_timestamp $view_dir/$design.sdc
-  exit
-}
 read_constraints
 set_parasitics_model
 if {[info exists ::env(VIEW_SPEF)]} {
