@@ -1422,8 +1422,12 @@ module opl_tb;
       case_mem[i] = 32'h0;
     shadow_reset();
     status = '0;
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
+
+    // Both resets start released and each test asserts them 0.1 ns later, before the first clock edge.
+    // Held low from time 0 they would give the synchronizers' asynchronous reset no edge, and those
+    // flops would clear only at the first clock edge, a cycle later than in silicon.
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
     apb_paddr = '0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
