@@ -132,7 +132,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout and writes them to
-``build/handoff``, one folder per level (``opl_slice`` and ``opl_top``):
+``build/LEVEL/handoff``, one folder per level (``opl_slice`` and ``opl_top``):
 
 =============  ===========================================================
 View           Content
@@ -142,7 +142,7 @@ LEF            Abstract of each level, with pins and blockages
 Liberty        Timing model of each level, one file per corner (SS, FF)
 Netlist        Final Verilog netlist, scan stitched
 SPEF           Extracted parasitics per corner
-SDC            Constraints by mode (``func``, ``shift``), port budgets
+SDC            Constraints by mode (``func``, ``shift``), port budgets, one file a mode
 =============  ===========================================================
 
 The slice views are needed only if the chip instantiates the slice on its

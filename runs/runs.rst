@@ -441,6 +441,24 @@ placed core.
      - n/a
      - 0 markers (run top 20's wires)
      - 31 cells swapped; 2 slew pins at SS; port skew 43.3 ps at SS, 40.0 at TT
+   * - slice J
+     - opl_slice, 3017ac5 RTL, flow of 60d13db on a clean build folder of a new machine (detailed route and first ECO round on twelve threads)
+     - synthesis to GDS, views, hand-off views with an SDC per mode; ``signoff`` whole: SIGNOFF PASS (28 passed, the record check among them)
+     - +1.6 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0 markers; DRC and LVS pass
+     - 45,506 cells; every stage figure of slice I again; route 5,936 s, ECO 6,594 s
+   * - top 25
+     - opl_top, 6a208a7 RTL, on slice J; flow of 60d13db from synthesis, eight threads
+     - placement; tree stage running when recorded
+     - -3.5 (placement); -103.4 (tree before repair)
+     - -16.6 (placement)
+     - n/a
+     - 0 (placement's own global route)
+     - n/a
+     - 88,018 cells synthesised; 14,133 scan flops; SLVT 5.5% after placement
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -9,8 +9,13 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 ![The routed slice: eight delay-line SRAMs in two groups on the west edge, logic towards the pins on the east edge](runs/opl_slice_route.png)
 
 The design is **not signed off** as a whole. The slice passes `signoff` whole in both modes: run
-slice I, built again from the floorplan with the current flow, gives `SIGNOFF PASS` (27 checks passed,
-`runs/slice-I.rst`), as runs slice G and H did with the flow of their time. The top of run top 24 is
+slice J, built from synthesis with the current flow on a new machine, gives `SIGNOFF PASS` (28 checks
+passed, the record check among them, with every figure of run slice I again; `runs/slice-J.rst`), as
+runs slice G, H and I did. The top's RTL changed at 6a208a7 (the reload after a core reset, see "RTL
+freeze"), and no top of that RTL is routed yet: run top 25 builds it from synthesis on slice J and had
+reached its clock tree stage at this commit (placement WNS -3.5 ps, no overflow; `runs/top-rebuild.rst`).
+The top's sign-off figures below are those of run top 24, a layout of the RTL before 6a208a7, and
+stand for that RTL only. The top of run top 24 is
 run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
 routes the whole top again from its guides) with a third ECO round that gives 31 flops and clock
 buffers another threshold flavour and changes no wire. The whole `signoff` run on it, in both modes,
@@ -52,10 +57,11 @@ names another run.
 
 ## Targets and results
 
-Figures come from the RTL of commit 3017ac5 (frozen) and the flow of the run that each row names. The
-slice that `signoff` judged last is run slice I: the flow of 04b11f1 from the floorplan on and the third
+Figures come from the RTL of commit 3017ac5 (frozen) and the flow of the run that each row names; the
+top's RTL has changed since, at 6a208a7, and its layout figures (run top 24) are of the RTL before it.
+The slice that `signoff` judged last is run slice J, which repeats run slice I's figures; run slice I is the flow of 04b11f1 from the floorplan on and the third
 ECO round of d74697a, which 4aa9d21 repeats byte for byte (`runs/slice-I.rst`); runs slice G and H, with the flow of 471a2c3 and before,
-passed as well, and the top is built on slice H's views. The top that `signoff` judged is run top 24:
+passed as well. Run top 24 is built on slice H's views, run top 25 on slice J's. The top that `signoff` judged is run top 24:
 synthesis to the tree of run top 14 (flow of 1f944c2), the global and detailed route of 30146e3 (run
 top 17), the first two ECO rounds of 7080e9c (run top 20), the third ECO round of 4aa9d21 and the final
 stage of 02e51ff. The run table
@@ -83,7 +89,7 @@ unextracted wires or on the SRAM's typical-only model.
 | Size, slice | 50,000 planned in the limits, 75,000 allowed | 45,506 cells | slice D synthesis |
 | Size, top | 36,000 planned in the limits, 54,000 allowed | 82,392 counted by sign-off (buffers and ties aside) on run top 14's synthesis, **missed**; the solver is 53% of the cells, its 16 lanes 27% (run top 6's count, `runs/top-size.rst`) | top 24, `signoff`; top 6 synthesis, `make opl_top-size` |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slices H and I, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20, the same survivors in runs top 20, 23 and 24 | slices G, H and I `signoff`; top 24 `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 on its own bench (83.3%) in slice G's run, 26 of 30 (86.7%, two more proved equivalent) in slices H, I and J, 19 of 20 control (95.0%), check passed; top 27 of 30, 18 of 20, the same survivors in runs top 20, 23 and 24; on the RTL of 6a208a7 26 of 30 (86.7%), 18 of 20, every survivor already answered | slices G, H, I and J `signoff`; top 24 `signoff`; top `signoff --only mutants` on de5d5d7 (848 s) |
 | Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF PASS` (27 checks passed in the runs of slices G and I, 28 with the record check in slice H's); top: **SIGNOFF OPEN**, 27 passed, 2 open (size, electrical), 1,815 s (`runs/top-rebuild.rst`); runs top 17, 20 and 23 left slack open as well | slices G, H and I, top 24 final |
 
 ## Status
@@ -92,7 +98,7 @@ Closed in this state of the repository:
 
 - Specification, interface, design review and integration notes.
 - Bit-exact reference model and its generated tables; the full RTL at 16 lanes; the top-level
-  testbench with ten runs, all passing at both levels in `signoff`, on the RTL and on the slice's
+  testbench with eleven runs, all passing at both levels in `signoff`, on the RTL and on the slice's
   synthesised and routed netlists; coverage of every line and branch at both levels.
 - Constraints by mode, the flow from synthesis to GDS and hand-off views with content-stamped
   checkpoints, the floorplans of both levels, scan insertion, and CI.
@@ -182,8 +188,35 @@ Closed in this state of the repository:
   flow of 04b11f1 and the third ECO round of d74697a, `SIGNOFF PASS` (27 passed; setup +1.6 ps, hold
   +12.0 ps), and the slice's own checks pass on it (`runs/slice-I.rst`).
 
+- The reload after a core reset follows the interface specification (6a208a7): busy stays 1 from
+  the core's reset to the end of the reload, software commands in that time are refused with
+  busy_error, and a shadow write cancels the reload. The bench's `reload` run sweeps a STATUS read, a
+  capture and a CAP_TOTAL write over every cycle from the release to the end of the reload; it failed
+  on the RTL before the change (4,236 errors at 16 lanes, 8,332 at 8) and passes at both lane counts.
+  The bench, coverage (100% of lines and branches) and mutants pass at both levels on the new RTL
+  (`signoff --only`, and slice J's whole run for the slice).
+- The bench asserts both resets with an edge 0.1 ns after time 0 (de5d5d7). Held low from time 0, the
+  synchronizers' asynchronous reset saw no edge, and the top's mutant run with no mutant failed its APB
+  reset monitor once the RTL change moved Yosys's random start values.
+- The hand-off SDC is written per mode (`LEVEL_func.sdc`, `LEVEL_shift.sdc`) from a session with both
+  corners' extracted parasitics loaded, with its driving cells (60d13db). On slice J the functional
+  SDC's budget reference lies within 0.2 ps of the register that sign-off picks at each corner.
+- The slice builds again from synthesis on a new machine and signs off (run slice J, `SIGNOFF PASS`,
+  28 passed, every figure of run slice I again, `runs/slice-J.rst`).
+
 Open, with the figure that stands:
 
+- The top of the current RTL (6a208a7) has no routed database: run top 25 reached its clock tree stage
+  (placement WNS -3.5 ps, TNS -16.6 ps, no overflow; `runs/top-rebuild.rst`). Its route, ECO rounds,
+  final stage, hand-off views, whole `signoff` run and own checks have not run. On this machine the
+  slice's detailed route took three times as long as before (1 h 39 min), so the top's route will take
+  longer than one working session and goes on from its checkpoints.
+- The hand-off shift SDC counts the port budgets from an ungated register (`queue_count[5][0]` on slice
+  J), 8.3 ps at SS and 23.9 ps at FF from the register that sign-off picks: with `scan_en` held at 1,
+  OpenSTA passes no clock edge through the clock gates, so the gated registers have no arrival in that
+  session. The shift budgets are 4 ns. The top's hand-off SDCs have not been written.
+- Two makes on one build folder race on the content stamps (`runs/slice-J.rst`): run one make at a time
+  per build folder.
 - Top sign-off (run top 24, whole run): electrical and size stay open, each with its row in
   `signoff/pending`; no other check fails. The top is not signed off.
 - Top slew: 2 pins over the limit at SS (`_085266_/B` 0.3302 ns, `_085269_/A1` 0.33 ns, against 0.32),
@@ -196,9 +229,8 @@ Open, with the figure that stands:
 - An ECO that adds cells needs a route: the full route of the first round moves every wire, the
   clock's too, and the incremental route of run top 21 did not come out clean (DRT-1231 twice, more
   violations after each first pass). The slew pins wait for one of them.
-- The top's tree of run top 14 predates 351cf46 and the top stands on slice H's views, so `make` from
-  a clean checkout builds the top again from its floorplan on slice I's views; that build has not been
-  run. In run slice I the second ECO round's hold swap cost the reset paths 8.2 ps of setup, which
+- The top's tree of run top 14 predates 351cf46 and run top 24 stands on slice H's views; run top 25
+  is the first top built end to end with the current flow, and it has not reached the route. In run slice I the second ECO round's hold swap cost the reset paths 8.2 ps of setup, which
   the third round gave back; the hold swap (`flow/vt_swap.tcl`) is left as it is, since the top's first
   ECO round reads it too.
 - Top: its size is 82,392 cells at sign-off (runs top 17, 20, 23 and 24) against 54,000 allowed (`signoff/pending`). That size is also what
@@ -234,6 +266,13 @@ The RTL is frozen at commit 3017ac5, its last change, and this declaration stand
 added this section. Coverage is 100% of lines and branches at both levels and runs in CI
 (`tests/coverage.sh`). From here an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
+
+One such change has been made since, in the top's APB register file (6a208a7), on the failing test
+`reload`: after a core reset with `shadow_valid` set, busy read 0 for one cycle before the reload, a
+software command in that cycle or the next was accepted ahead of the reload, and a shadow write in
+the reload's own cycle was loaded with the rest of the old set and then counted as committed. The
+reload is now pending from the core's reset, software commands are refused while it is pending, and
+a shadow write in its cycle cancels it. The slice's RTL is unchanged since 3017ac5.
 
 The results read so far call for no RTL change at the slice, which is signed off on the frozen RTL
 (run slice G); its hold and port-skew misses came from the clock tree's ungated branch and closed in
@@ -296,10 +335,10 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | Command | What it does |
 |---|---|
 | `make test` | The test command, as CI runs it: tables, model, cases, `signoff` function checks and coverage of both levels, beside the slice through placement, early sign-off of both levels, floorplan and scan targets |
-| `make bench` | The ten testbench runs in Verilator, outside `signoff` |
+| `make bench` | The eleven testbench runs in Verilator, outside `signoff` |
 | `make opl_slice-place`, `make opl_top-place` | One level through placement; each stage writes a checkpoint under `build/LEVEL/` |
 | `make opl_slice-final`, `make opl_top-final` | One level through clock tree, global route (`6_groute.odb`), detailed route, the three ECO rounds (`6_1_eco.odb`: repairs and a route of the whole block from its guides; `6_2_eco.odb`: threshold swaps; `6_3_eco.odb`, also `make LEVEL-eco_trim`: flavour steps of the flops and clock buffers on the paths still missing; `ECO_REPAIR=0` passes the routed database on unchanged) and the final stage to GDS; the top reads the routed slice's views |
-| `make handoff` | Hand-off views of both levels: LEF, Liberty per corner, GDS, netlist, SPEF and SDC under `build/LEVEL/handoff/` |
+| `make handoff` | Hand-off views of both levels under `build/LEVEL/handoff/`: LEF, Liberty per corner, GDS, netlist, SPEF, and one SDC per mode (`LEVEL_func.sdc`, `LEVEL_shift.sdc`) written with both corners' extracted parasitics loaded, so that the port budgets count from the register that sign-off picks |
 | `make signoff` | Both levels from the RTL to GDS, `signoff` whole at each level, slice first, then the own checks (`make checks`) |
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
 
