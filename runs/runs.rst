@@ -452,9 +452,9 @@ placed core.
      - 45,506 cells; every stage figure of slice I again; route 5,936 s, ECO 6,594 s
    * - top 25
      - opl_top, 6a208a7 RTL, on slice J; flow of 60d13db from synthesis, eight threads
-     - placement; tree stage running when recorded
-     - -3.5 (placement); -103.4 (tree before repair)
-     - -16.6 (placement)
+     - tree; global route running when recorded
+     - -3.5 (placement); -46.6 (tree)
+     - -16.6 (placement); -20,967.5 (tree)
      - n/a
      - 0 (placement's own global route)
      - n/a

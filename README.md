@@ -13,7 +13,8 @@ slice J, built from synthesis with the current flow on a new machine, gives `SIG
 passed, the record check among them, with every figure of run slice I again; `runs/slice-J.rst`), as
 runs slice G, H and I did. The top's RTL changed at 6a208a7 (the reload after a core reset, see "RTL
 freeze"), and no top of that RTL is routed yet: run top 25 builds it from synthesis on slice J and had
-reached its clock tree stage at this commit (placement WNS -3.5 ps, no overflow; `runs/top-rebuild.rst`).
+passed its clock tree stage at this commit (placement WNS -3.5 ps with no overflow, tree -46.6 ps;
+`runs/top-rebuild.rst`).
 The top's sign-off figures below are those of run top 24, a layout of the RTL before 6a208a7, and
 stand for that RTL only. The top of run top 24 is
 run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
@@ -206,8 +207,8 @@ Closed in this state of the repository:
 
 Open, with the figure that stands:
 
-- The top of the current RTL (6a208a7) has no routed database: run top 25 reached its clock tree stage
-  (placement WNS -3.5 ps, TNS -16.6 ps, no overflow; `runs/top-rebuild.rst`). Its route, ECO rounds,
+- The top of the current RTL (6a208a7) has no routed database: run top 25 passed its clock tree stage
+  (placement WNS -3.5 ps, TNS -16.6 ps, no overflow; tree WNS -46.6 ps; `runs/top-rebuild.rst`). Its route, ECO rounds,
   final stage, hand-off views, whole `signoff` run and own checks have not run. On this machine the
   slice's detailed route took three times as long as before (1 h 39 min), so the top's route will take
   longer than one working session and goes on from its checkpoints.
