@@ -8,9 +8,11 @@ opl_top_THREADS ?= 8
 # The detailed route has threads of its own: the top's takes most of a working day at eight (run top 6
 # routed, 3 h 33 min for five passes) and runs alone, so it takes twelve of the machine's fifteen cores.
 # The slice's took 2 h 06 min at six (slice G); it too runs alone, before the top can be placed on the
-# slice's views, so it takes twelve as well.
+# slice's views, so it takes twelve as well. On the machine of runs slice J and top 25, about twice as
+# slow (the top's placement took 1,367 s against run top 14's 666 s), the top's route takes fourteen, so
+# that it and its ECO route each end within one working session.
 opl_slice_ROUTE_THREADS ?= 12
-opl_top_ROUTE_THREADS ?= 12
+opl_top_ROUTE_THREADS ?= 14
 KLAYOUT ?= klayout
 asap7_dir := $(FLOW_HOME)/platforms/asap7
 

@@ -19,7 +19,28 @@ if {$::env(VIEW_KIND) eq "sdc"} {
   foreach spef_corner {slow fast} {
     read_spef -corner $spef_corner $::env(VIEW_SPEF_[string toupper $spef_corner])
   }
+  # In shift mode the case analysis on scan_en holds the clock gates' SE pins at 1, and OpenSTA then passes
+  # no clock edge through them (signoff help closing, asap7), so only ungated registers would have an
+  # arrival when the budgets pick their register. Sign-off times the gated registers and picks the same
+  # register in both modes. The mode's case analysis is therefore applied once the constraints are read.
+  set deferred_cases {}
+  if {$::env(VIEW_MODE) eq "shift"} {
+    rename ::set_case_analysis ::view_set_case_analysis
+    proc ::set_case_analysis {args} {
+      lappend ::deferred_cases $args
+    }
+  }
   tee -variable messages [list read_sdc constraints/$design.sdc]
+  if {$::env(VIEW_MODE) eq "shift"} {
+    rename ::set_case_analysis {}
+    rename ::view_set_case_analysis ::set_case_analysis
+    if {![llength $deferred_cases]} {
+      error "constraints/$design.sdc sets no case analysis in shift mode"
+    }
+    foreach case $deferred_cases {
+      set_case_analysis {*}$case
+    }
+  }
   set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
   if {[llength $warnings]} {
     error "constraints/$design.sdc gives [llength $warnings] timer warnings, the first: [lindex $warnings 0]"
