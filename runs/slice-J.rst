@@ -92,15 +92,22 @@ corner and the SPEF loaded (``::clock_arrival::at_vertex``):
    * - ``opl_slice_func.sdc``
      - ``g_lane[0].u_gain.scaled[0][30]``
      - 0.2 / 0.1 / 0.2 ps
-   * - ``opl_slice_shift.sdc``
+   * - ``opl_slice_shift.sdc`` (60d13db)
      - ``g_lane[0].u_gain.queue_count[5][0]``
      - 8.3 / 18.0 / 23.9 ps
+   * - ``opl_slice_shift.sdc`` (6cd3104)
+     - ``g_lane[0].u_gain.scaled[0][30]``
+     - 0.2 / 0.1 / 0.2 ps
 
 The shift SDC misses: with ``scan_en`` held at 1, OpenSTA passes no clock edge through the clock gates
 (the ICG's SE pin), so only the ungated registers have an arrival in that session, and the pick falls
 among them. Sign-off times the gated registers and picks as in functional mode. The shift budgets are
-4 ns, so the error is under 1% of a budget, but the hand-off shift SDC does not yet count from
-sign-off's register (Open).
+4 ns, so the error was under 1% of a budget. From 6cd3104 the shift session applies the mode's case
+analysis on ``scan_en`` once the constraints are read, so that the budgets pick their register with the
+clock gates passing; ``make opl_slice-handoff`` on slice J's final database then wrote both SDCs with
+``g_lane[0].u_gain.scaled[0][30]``, and the two files differ only in the period and the budgets (diff of
+the two files), with ``set_case_analysis 1`` on ``scan_en`` in the shift SDC. The offsets in the last
+row are the functional SDC's, measured on the same register.
 
 Stage race
 ----------

@@ -200,8 +200,11 @@ Closed in this state of the repository:
   synchronizers' asynchronous reset saw no edge, and the top's mutant run with no mutant failed its APB
   reset monitor once the RTL change moved Yosys's random start values.
 - The hand-off SDC is written per mode (`LEVEL_func.sdc`, `LEVEL_shift.sdc`) from a session with both
-  corners' extracted parasitics loaded, with its driving cells (60d13db). On slice J the functional
-  SDC's budget reference lies within 0.2 ps of the register that sign-off picks at each corner.
+  corners' extracted parasitics loaded, with its driving cells (60d13db). The shift-mode session sets
+  the case analysis on `scan_en` once the budgets are set (6cd3104), since with it set first OpenSTA
+  passes no clock through the clock gates and the budgets counted from an ungated register (8.3 ps at
+  SS and 23.9 ps at FF off). On slice J both SDCs now count from the same register, within 0.2 ps of
+  the register that sign-off picks at each corner in either mode (`runs/slice-J.rst`).
 - The slice builds again from synthesis on a new machine and signs off (run slice J, `SIGNOFF PASS`,
   28 passed, every figure of run slice I again, `runs/slice-J.rst`).
 
@@ -212,10 +215,7 @@ Open, with the figure that stands:
   final stage, hand-off views, whole `signoff` run and own checks have not run. On this machine the
   slice's detailed route took three times as long as before (1 h 39 min), so the top's route will take
   longer than one working session and goes on from its checkpoints.
-- The hand-off shift SDC counts the port budgets from an ungated register (`queue_count[5][0]` on slice
-  J), 8.3 ps at SS and 23.9 ps at FF from the register that sign-off picks: with `scan_en` held at 1,
-  OpenSTA passes no clock edge through the clock gates, so the gated registers have no arrival in that
-  session. The shift budgets are 4 ns. The top's hand-off SDCs have not been written.
+- The top's hand-off SDCs have not been written for the current RTL; they wait for its final stage.
 - Two makes on one build folder race on the content stamps (`runs/slice-J.rst`): run one make at a time
   per build folder.
 - Top sign-off (run top 24, whole run): electrical and size stay open, each with its row in
