@@ -48,6 +48,11 @@ opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_
 # in the routed top did not come out clean (run top 21). Both levels finish from the third round, which
 # passes on a database without misses unchanged. In run slice I the second round's hold swap cost the
 # reset paths 8 ps of setup (-1.5 ps at its end).
+# The global route stage's script: the top's wraps flow/groute.tcl so that an incremental route that
+# leaves overflow is followed by a full one (flow/groute_top.tcl).
+opl_slice_GROUTE_TCL := flow/groute.tcl
+opl_top_GROUTE_TCL := flow/groute_top.tcl
+
 opl_slice_FINISH_STAGE := 6_3_eco
 opl_top_FINISH_STAGE := 6_3_eco
 
@@ -73,9 +78,9 @@ $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb: NUM_THREADS = $$($(1)_ROUTE_T
 # ROUTE
 # Global route and its repair, then detailed route, each with its own checkpoint.
 $$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/5_cts.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/groute.tcl constraints/$(1).sdc $$($(1)_DIR)/5_cts.odb,$$($(1)_ROUTE))
+	$$(call content_stamp,flow/common.tcl flow/groute.tcl $$(filter-out flow/groute.tcl,$$($(1)_GROUTE_TCL)) constraints/$(1).sdc $$($(1)_DIR)/5_cts.odb,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute
-	$$(call run_stage,$(1),groute,$$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/groute.tcl)
+	$$(call run_stage,$(1),groute,$$($(1)_ROUTE),$(OPENROAD) -exit -no_init $$($(1)_GROUTE_TCL))
 
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_groute.odb flow-force
 	$$(call content_stamp,flow/common.tcl flow/route.tcl $$($(1)_DIR)/6_groute.odb,$$($(1)_ROUTE))
