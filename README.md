@@ -13,8 +13,9 @@ slice J, built from synthesis with the current flow on a new machine, gives `SIG
 passed, the record check among them, with every figure of run slice I again; `runs/slice-J.rst`), as
 runs slice G, H and I did. The top's RTL changed at 6a208a7 (the reload after a core reset, see "RTL
 freeze"), and no top of that RTL is routed yet: run top 25 builds it from synthesis on slice J and had
-passed its clock tree stage at this commit (placement WNS -3.5 ps with no overflow, tree -46.6 ps;
-`runs/top-rebuild.rst`).
+passed its global route at this commit (placement WNS -3.5 ps with no overflow, tree -46.6 ps, global
+route -32.7 ps with hold +12.0 ps and no overflow; `runs/top-rebuild.rst`); its detailed route was
+running.
 The top's sign-off figures below are those of run top 24, a layout of the RTL before 6a208a7, and
 stand for that RTL only. The top of run top 24 is
 run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
@@ -210,11 +211,14 @@ Closed in this state of the repository:
 
 Open, with the figure that stands:
 
-- The top of the current RTL (6a208a7) has no routed database: run top 25 passed its clock tree stage
-  (placement WNS -3.5 ps, TNS -16.6 ps, no overflow; tree WNS -46.6 ps; `runs/top-rebuild.rst`). Its route, ECO rounds,
-  final stage, hand-off views, whole `signoff` run and own checks have not run. On this machine the
-  slice's detailed route took three times as long as before (1 h 39 min), so the top's route will take
-  longer than one working session and goes on from its checkpoints.
+- The top of the current RTL (6a208a7) has no routed database: run top 25 passed its global route
+  (placement WNS -3.5 ps, TNS -16.6 ps; tree WNS -46.6 ps; global route WNS -32.7 ps, TNS -1,181.6 ps,
+  hold +12.0 ps after 411 delay cells, no overflow; `runs/top-rebuild.rst`). Its detailed route, ECO
+  rounds, final stage, hand-off views, whole `signoff` run and own checks have not run. The global route
+  first stopped on overflow in the incremental route after its setup repair; the top's stage now routes
+  every net again in such a case (`flow/groute_top.tcl`, cfdac21), and did so once. On this machine,
+  about twice as slow as the one of runs top 14 to 24, the top's route takes most of a working session
+  (fourteen threads from 6cd3104), and a detailed route does not go on from a stopped one.
 - The top's hand-off SDCs have not been written for the current RTL; they wait for its final stage.
 - Two makes on one build folder race on the content stamps (`runs/slice-J.rst`): run one make at a time
   per build folder.
@@ -231,7 +235,7 @@ Open, with the figure that stands:
   clock's too, and the incremental route of run top 21 did not come out clean (DRT-1231 twice, more
   violations after each first pass). The slew pins wait for one of them.
 - The top's tree of run top 14 predates 351cf46 and run top 24 stands on slice H's views; run top 25
-  is the first top built end to end with the current flow, and it has not reached the route. In run slice I the second ECO round's hold swap cost the reset paths 8.2 ps of setup, which
+  is the first top built end to end with the current flow, and it has not finished its detailed route. In run slice I the second ECO round's hold swap cost the reset paths 8.2 ps of setup, which
   the third round gave back; the hold swap (`flow/vt_swap.tcl`) is left as it is, since the top's first
   ECO round reads it too.
 - Top: its size is 82,392 cells at sign-off (runs top 17, 20, 23 and 24) against 54,000 allowed (`signoff/pending`). That size is also what
