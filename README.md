@@ -350,8 +350,8 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 `build/` is a work folder and is never committed. Set `NUM_THREADS` (placement and before, default 8)
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the ECO rounds that route take `opl_slice_ROUTE_THREADS` and
-`opl_top_ROUTE_THREADS` (12 each, since each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of de5d5d7 with an empty HOME: 13 passed,
-0 failed, in 14 min 8 s, beside the top's tree stage on eight threads; the later commits change only
-documents, this file and run records. Its four step groups run side by side; the top's function checks
+`opl_top_ROUTE_THREADS` (12 and 14; each runs alone). A run repeats exactly at a fixed count. CI
+(`.ci/run`, which calls `make test`) passed on a clean clone of 1ab4a18 with an empty HOME: 13 passed,
+0 failed, in 16 min 36 s at the lowest priority beside the top's detailed route on fourteen threads;
+the later commits change only documents, this file and run records. Its four step groups run side by side; the top's function checks
 are the longest.
