@@ -220,6 +220,10 @@ Open, with the figure that stands:
   about twice as slow as the one of runs top 14 to 24, the top's route takes most of a working session
   (fourteen threads from 6cd3104), and a detailed route does not go on from a stopped one.
 - The top's hand-off SDCs have not been written for the current RTL; they wait for its final stage.
+- The global route's pin-density padding passes the cells' database names to `get_cells` as one list,
+  which escapes the brackets twice: in run top 25, 17 registers of its 928 cells were not found
+  (STA-0349) and got no padding, and run top 17 used the same code (`runs/top-rebuild.rst`). The fix
+  waits for the next run of the stage.
 - Two makes on one build folder race on the content stamps (`runs/slice-J.rst`): run one make at a time
   per build folder.
 - Top sign-off (run top 24, whole run): electrical and size stay open, each with its row in
