@@ -452,7 +452,7 @@ placed core.
      - 45,506 cells; every stage figure of slice I again; route 5,936 s, ECO 6,594 s
    * - top 25
      - opl_top, 6a208a7 RTL, on slice J; flow of 60d13db from synthesis, eight threads; global route of cfdac21 (the first try, 6cd3104, stopped on GRT-0116); detailed route on fourteen threads
-     - global route; detailed route stopped by the session's end in its fifth pass (895 violations after the fourth)
+     - global route; detailed route stopped by the session's end in its sixth pass (541 violations after the fifth)
      - -3.5 (placement); -46.6 (tree); -32.7 (global route)
      - -16.6 (placement); -20,967.5 (tree); -1,181.6 (global route)
      - +12.0 (global route, after 411 delay cells)

@@ -15,7 +15,7 @@ runs slice G, H and I did. The top's RTL changed at 6a208a7 (the reload after a 
 freeze"), and no top of that RTL is routed yet: run top 25 builds it from synthesis on slice J and had
 passed its global route at this commit (placement WNS -3.5 ps with no overflow, tree -46.6 ps, global
 route -32.7 ps with hold +12.0 ps and no overflow; `runs/top-rebuild.rst`); its detailed route had
-reached 895 violations after four passes in 3 h 34 min and was stopped with the working session.
+reached 541 violations after five passes in 3 h 50 min and was stopped with the working session.
 The top's sign-off figures below are those of run top 24, a layout of the RTL before 6a208a7, and
 stand for that RTL only. The top of run top 24 is
 run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
@@ -217,8 +217,8 @@ Open, with the figure that stands:
   rounds, final stage, hand-off views, whole `signoff` run and own checks have not run. The global route
   first stopped on overflow in the incremental route after its setup repair; the top's stage now routes
   every net again in such a case (`flow/groute_top.tcl`, cfdac21), and did so once. On this machine,
-  about twice as slow as the one of runs top 14 to 24, the top's detailed route reached 895 violations
-  after four passes in 3 h 34 min on fourteen threads (run top 17: 452 in about 2 h) and was stopped
+  about twice as slow as the one of runs top 14 to 24, the top's detailed route reached 541 violations
+  after five passes in 3 h 50 min on fourteen threads (run top 17: 160 in about 2 h) and was stopped
   with the working session; a detailed route does not go on from a stopped one, so it runs again whole
   from the global route's checkpoint, and the ECO rounds after it in a working session of their own.
 - The top's hand-off SDCs have not been written for the current RTL; they wait for its final stage.
