@@ -42,8 +42,18 @@ if {[info exists ::env(PIN_DENSITY_LIMIT)]} {
       lappend padded {*}[dict get $cells_in $key]
     }
   }
+  # Each name is looked up on its own: get_cells on the list of database names escaped their brackets
+  # twice, and 17 registers of run top 25 (STA-0349) went without padding. A name not found stops.
   if {[llength $padded]} {
-    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+    set padded_cells {}
+    foreach name $padded {
+      set cell [sta::find_instance $name]
+      if {$cell eq "NULL" || $cell eq ""} {
+        error "PIN DENSITY: cell $name not found"
+      }
+      lappend padded_cells $cell
+    }
+    set_placement_padding -instances $padded_cells -left 1 -right 1
     detailed_placement
   }
   puts "PIN DENSITY: $dense squares of ${square} um over $::env(PIN_DENSITY_LIMIT) pins/um2, [llength $padded] cells padded"
