@@ -65,3 +65,74 @@ The worst setup path of the second run runs from ``u_solver.g_lane[0].u_lane.s1_
 ``g_lane[4].result[13]`` through about 1.2 ns of wire buffers: a register that synthesis shared
 between lanes was placed far from some of its loads. Timing-driven global placement was off for the
 top to save run time; both are open.
+
+A wider spine for the route (runs top 26a to 26c)
+-------------------------------------------------
+
+Run top 25's detailed route needs four and a half to five hours on this machine, and its first passes
+leave thousands of violations in the spine (35,101, 7,229 and 6,260). We tried a wider spine, to see
+whether more room lowers the local cell and pin density that the router meets, judged at placement as
+the flow places it. The slice's views were taken early, from its placed checkpoint of this build (one
+session a corner, estimated wires, ideal clock), so that the trials could run beside the slice's
+rebuild, and every trial places the synthesis of run top 25 on the same views. The floorplan keeps
+its form: the spine takes TOP_SPINE_DENSITY of its free area, and a taller channel holds the outline
+near 1.6:1. Placement on four threads, at a lower priority than the slice's route.
+
+Density counts the cells' area and signal pins in 5 um squares (over 1,000 squares with cells in
+each trial); a square over 22.5 pins per um2 gets the global route's padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outline, spine
+     - Place density
+     - Legalised WNS / TNS (ps)
+     - 4_PLACE WNS / TNS (ps)
+     - Cell density p90 / max
+     - Pins per um2 p99 / max, squares over 22.5
+     - Wire (um), M2 use
+   * - top 26a, the flow as run top 25
+     - 446.1 x 271.1 um (1.646:1), 110.8 um, channel 11.8 um
+     - 0.66
+     - -62.4 / -22,268.5
+     - -23.3 / -1,619.7
+     - 0.69 / 0.88
+     - 21.3 / 24.3, 5
+     - 1,079,245, 56.0%
+   * - top 26b, TOP_SPINE_DENSITY 44, channel 30 um
+     - 464.6 x 289.2 um (1.607:1), 129.2 um, channel 29.9 um
+     - 0.66
+     - -16.4 / -412.2
+     - -10.1 / -65.8
+     - 0.69 / 0.91
+     - 23.5 / 30.4, 22
+     - 1,037,305, 35.8%
+   * - top 26c, as 26b
+     - same
+     - 0.52
+     - -105.3 / -30,010.1
+     - -79.5 / -3,329.7
+     - 0.56 / 0.72
+     - 20.4 / 25.0, 4
+     - 1,129,346, 41.6%
+   * - top 26d, as 26b
+     - same
+     - 0.60
+     - -58.7 / -10,126.9
+     - -62.1 / -2,173.3
+     - 0.64 / 0.81
+     - 22.0 / 28.5, 10
+     - 1,070,103, 37.9%
+
+Run top 26a legalises to run top 25's -62.4 ps, so the early views change nothing before repair. The
+wider spine alone (26b) times far better, because the solver and the store find room near their
+loads, but the placer still fills its clusters to the target density, so the local density does not
+fall and the densest squares get denser: the select strip of AO32x1 and OR4x1 cells that run top 16's
+markers sat in reaches 30.4 pins per um2, and a second cluster of AO21x1, INVx1 and NOR2x1 cells near
+x 200 to 230 um, y 75 to 80 um reaches 29.8. The usage figure of M2 falls only because the wider
+outline and the channels add tracks where no cell stands. Spreading the cells (26c, 26d) lowers the
+density but costs more timing than the wider spine gains.
+
+No trial promises a faster route without a timing cost, so the top stays on run top 25's floorplan
+and placement. The trials' detailed routes were not run, so their route times are not known.
