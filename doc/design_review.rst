@@ -129,7 +129,7 @@ unless the row names another run.
        stream that leads by a full window still has a negative gain margin
        at full rate at 8 lanes, which stays open for that variant.
      - ``make bench8``: the top-level testbench on an 8-lane build against
-       the model's 8-lane cases, 10 of 11 runs passing. ``test=full_scale``
+       the model's 8-lane cases, 11 of 12 runs passing. ``test=full_scale``
        holds window 2 at -32768 on both rails, and the store reads back
        record 131,072 with the model's gain. ``test=reset_peak`` and
        ``test=slots`` carry one-window peaks. ``test=order`` is a listed

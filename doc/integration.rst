@@ -44,7 +44,8 @@ domain, so the chip needs no release sequencing of its own.
   commit before traffic resumes. STATUS.core_reset tells software that it
   happened. STATUS.busy stays 1 while the core is in reset and until the
   reload has completed, and a command written meanwhile is refused with
-  ``busy_error``. A shadow write in that time cancels the reload.
+  ``busy_error``. A shadow write cancels the reload until it is issued;
+  while the reload is in flight, the write is refused with ``busy_error``.
 * ``apb_rst_n`` alone, for example with the control processor, clears the
   shadow registers, status and the telemetry copies but leaves traffic
   running on the active configuration. A commit in flight is withdrawn. An

@@ -192,9 +192,10 @@ Closed in this state of the repository:
 
 - The reload after a core reset follows the interface specification (6a208a7): busy stays 1 from
   the core's reset to the end of the reload, software commands in that time are refused with
-  busy_error, and a shadow write cancels the reload. The bench's `reload` run sweeps a STATUS read, a
-  capture and a CAP_TOTAL write over every cycle from the release to the end of the reload; it failed
-  on the RTL before the change (4,236 errors at 16 lanes, 8,332 at 8) and passes at both lane counts.
+  busy_error, and a shadow write cancels it until it is issued. The bench's `reload` run sweeps a
+  STATUS read, a capture and a CAP_TOTAL write over every cycle from the release to the end of the
+  reload; it failed on the RTL before the change (4,236 errors at 16 lanes, 8,332 at 8) and passes
+  at both lane counts.
   The bench, coverage (100% of lines and branches) and mutants pass at both levels on the new RTL
   (`signoff --only`, and slice J's whole run for the slice).
 - The bench asserts both resets with an edge 0.1 ns after time 0 (de5d5d7). Held low from time 0, the
@@ -262,7 +263,7 @@ Open, with the figure that stands:
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
   start the project's own cell models held `apb_pready` high in APB reset; the same netlist passes
   `signoff`'s gate-level runs from random starts, so the fault is in those models.
-- The 8-lane build runs the top-level testbench (`make bench8`, outside CI): 10 of 11 runs pass. The
+- The 8-lane build runs the top-level testbench (`make bench8`, outside CI): 11 of 12 runs pass. The
   `order` run fails, a listed miss of that variant: with a lag of 5 windows, two-window bursts make
   gains late and the windows around the breach leave above their caps (`runs/bench-eight-lanes.rst`).
   The 16-lane plan of record is not affected.
