@@ -88,11 +88,11 @@ Solver, part of top    not given       about 51,000       about 47,400
 
 Between the two columns the slice RTL was completed and the synthesis
 settings of the flow changed, the store gained its write queue for order
-breaches, and the solver shrank when its lane multiplier became 8 x 12. We
-have not split the slice's growth between those causes.
+breaches, and the solver shrank when its lane multiplier became 8 x 12. The
+slice's growth has not been split between those causes.
 
 The top is more than four times its estimate, and the solver alone is over
-half of it. We keep ``LANES`` = 16. An 8-lane build halves the solver's
+half of it. ``LANES`` stays 16. An 8-lane build halves the solver's
 lanes, but the operand storage, the tables and the rest of the top stay the
 same size, so the top would still be far above its estimate. The 8-lane
 build also has the gain margin problem of a leading stream (see "Attack

@@ -129,7 +129,7 @@ check switched on for them, the 8-lane build let windows out well over their cap
 
 The same copy passes on the 16-lane build. The interface specification says that limiting around an
 order breach is conservative. That holds at 16 lanes, but not at 8 lanes, where the short lag leaves
-no room for an antenna that runs two windows ahead of its lane. We found no RTL fault here. The run
+no room for an antenna that runs two windows ahead of its lane. No RTL fault was found here. The run
 stays in ``make bench8`` as a listed miss until the specification decides what an 8-lane breach must
 give.
 

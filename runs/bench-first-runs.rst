@@ -10,7 +10,7 @@ Every one of the ten runs failed on the first APB read after reset: the ID regis
 The APB register file registered read data only in the setup phase (``psel && !penable``). An access
 whose setup phase fell while the logic was still in reset waited on ``pready`` = 0 and then completed
 with the data registered during reset. The interface specification says such an access waits and then
-completes normally. We now also register read data in the first ready cycle of a waiting access
+completes normally. The register file now also registers read data in the first ready cycle of a waiting access
 (commit a4c858f).
 
 With that fixed, ``signoff run signoff/opl_top.toml --only lock,design,bench`` passed 9 of 10 runs.

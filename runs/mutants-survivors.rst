@@ -3,7 +3,7 @@ Mutant survivors answered
 
 The mutant runs of both levels (``signoff run signoff/opl_slice.toml --only bench,mutants`` and the
 same for ``signoff/opl_top.toml``, each with its own ``--out``) left the slice one short of its bar
-and the top with four survivors in each draw. We went through every survivor and added a test where
+and the top with four survivors in each draw. Every survivor was gone through, and a test added where
 the ports or a clock gate can show it. The RTL is unchanged.
 
 Before, at the same RTL::

@@ -8,8 +8,8 @@ design as Yosys reads it, while the same bench passed on the RTL in Verilator::
     ERROR [cycle 2885, 2564000] stream 1 antenna 24 slot 0 window 0 sample 0: got I -22 Q 0,
     expected I -4867 Q 0 (gain 4673)
 
-We read the whole top with ``read_slang`` as sign-off does, wrote it out as Verilog, and ran the bench
-on it, then swapped one module at a time back to its Yosys reading. The solver, store, attack,
+The whole top was read with ``read_slang`` as sign-off does, written out as Verilog, and the bench run
+on it; then one module at a time was swapped back to its Yosys reading. The solver, store, attack,
 crossbar, sequencer, core control, channels and slice all passed; only the APB register file failed.
 A small bench of that module alone showed the cause: after writing all eight module caps, the Yosys
 reading held only cap 0, and likewise only the first weight word. The shadow registers were written as

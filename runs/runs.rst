@@ -459,6 +459,33 @@ placed core.
      - 0 (global route, after one full route in place of an incremental one)
      - n/a
      - 88,018 cells synthesised; 14,133 scan flops; SLVT 5.5% after placement
+   * - tops 26a to 26d
+     - opl_top, 6a208a7 RTL, run top 25's synthesis on slice K's early views (placed slice); trials of a wider spine and lower placement density (``runs/top-spine.rst``)
+     - placement, four threads; not routed
+     - 26a -23.3, 26b -10.1, 26c -79.5, 26d -62.1 (placement)
+     - -1,619.7, -65.8, -3,329.7, -2,173.3
+     - n/a
+     - n/a
+     - n/a
+     - densest 5 um squares 24.3, 30.4, 25.0, 28.5 pins/um2; the top keeps run top 25's floorplan
+   * - slice K
+     - opl_slice, 3017ac5 RTL, flow of 1f17c57 on a clean build folder of a new machine (detailed route and first ECO round on twelve threads)
+     - synthesis to GDS, views, hand-off views with an SDC per mode (``runs/slice-K.rst``)
+     - +0.1 (final stage, slow)
+     - 0
+     - +12.2 (final stage, fast)
+     - 0
+     - 0 violations after the route and after the ECO route
+     - 45,506 cells; every stage figure of slice J again; route 5,122 s, ECO 4,818 s
+   * - top 27
+     - opl_top, 6a208a7 RTL, on slice K; flow of 1f17c57 from synthesis, eight threads; detailed route on fourteen threads
+     - global route; detailed route running (``runs/top-rebuild.rst``)
+     - -3.5 (placement); -46.6 (tree); -13.6 (global route)
+     - -16.6 (placement); -20,967.5 (tree); -359.5 (global route)
+     - +12.0 (global route, after 393 delay cells)
+     - 0 (global route; the incremental route after the repair left none)
+     - n/a
+     - 88,018 cells synthesised; 14,133 scan flops; 928 cells padded, every one found
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

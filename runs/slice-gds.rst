@@ -59,7 +59,7 @@ The first ECO runs failed twice, and each failure changed the stage:
   wires of every net on the named cell, and routes again.
 
 The retry then stalled: its first pass stood at 6,995 violations at 90% after 19 minutes, which is a
-reroute of most of the block rather than of 31 nets. We stopped it, and the signed-off slice database
+reroute of most of the block rather than of 31 nets. It was stopped, and the signed-off slice database
 has no ECO round (ECO_REPAIR=0). Mending hold by ECO on this routed database is open.
 
 First whole sign-off

@@ -86,7 +86,7 @@ Still open:
 
 - Global placement still diverges and reverts to its best snapshot. It is not the band, the channel
   limits or the high-fanout nets, since a run without each still diverged. Legalisation now costs
-  little, so we left it.
+  little, so it was left as it is.
 - The solver's control flops ``gain_high`` and ``factor_mantissa`` still feed 8 to 16 lanes'
   multipliers within a cycle (-369.9 ps before repair). Repair closes them at placement, but a per-lane
   copy in the RTL may be needed once the clock tree's skew is real.

@@ -10,7 +10,7 @@ to 0.90, and the first placement stopped in timing repair after 1,893 s::
     [WARNING RSZ-0062] Unable to repair all setup violations.
     [ERROR RSZ-0025] max utilization reached.
 
-We sized the spine from the top's own cells instead. With two slices and the spine across the top and
+The spine was sized from the top's own cells instead. With two slices and the spine across the top and
 two slices and one channel down, a 1.6:1 outline needs 1.6 (2h + c) = 2A/h + S, for a slice core of
 area A = 21,300 um2, height h, channel c = 11.88 um and spine S. Each micron of slice height widens the
 spine by about 6 um.
@@ -31,7 +31,7 @@ spine by about 6 um.
    * - 100
      - 54%
 
-We chose S = 96 um: the slice core became 166.4 x 128.0 um (1.30:1), the top 433.7 x 271.1 um (1.600:1)
+The pick is S = 96 um: the slice core became 166.4 x 128.0 um (1.30:1), the top 433.7 x 271.1 um (1.600:1)
 with a 98.4 um spine and 11.82 um channels. The floorplan stage now prints the figure and stops above
 65%::
 
@@ -66,13 +66,13 @@ The worst setup path of the second run runs from ``u_solver.g_lane[0].u_lane.s1_
 between lanes was placed far from some of its loads. Timing-driven global placement was off for the
 top to save run time; both are open.
 
-A wider spine for the route (runs top 26a to 26c)
+A wider spine for the route (runs top 26a to 26d)
 -------------------------------------------------
 
 Run top 25's detailed route needs four and a half to five hours on this machine, and its first passes
-leave thousands of violations in the spine (35,101, 7,229 and 6,260). We tried a wider spine, to see
-whether more room lowers the local cell and pin density that the router meets, judged at placement as
-the flow places it. The slice's views were taken early, from its placed checkpoint of this build (one
+leave thousands of violations in the spine (35,101, 7,229 and 6,260). Runs top 26a to 26d are trials
+of a wider spine, to see whether more room lowers the local cell and pin density that the router
+meets, judged at placement as the flow places it. The slice's views were taken early, from its placed checkpoint of this build (one
 session a corner, estimated wires, ideal clock), so that the trials could run beside the slice's
 rebuild, and every trial places the synthesis of run top 25 on the same views. The floorplan keeps
 its form: the spine takes TOP_SPINE_DENSITY of its free area, and a taller channel holds the outline
