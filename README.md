@@ -12,10 +12,12 @@ The design is **not signed off** as a whole. The slice passes `signoff` whole in
 slice J, built from synthesis with the current flow on a new machine, gives `SIGNOFF PASS` (28 checks
 passed, the record check among them, with every figure of run slice I again; `runs/slice-J.rst`), as
 runs slice G, H and I did. The top's RTL changed at 6a208a7 (the reload after a core reset, see "RTL
-freeze"), and no top of that RTL is routed yet: run top 25 builds it from synthesis on slice J and had
-passed its global route at this commit (placement WNS -3.5 ps with no overflow, tree -46.6 ps, global
-route -32.7 ps with hold +12.0 ps and no overflow; `runs/top-rebuild.rst`); its detailed route had
-reached 541 violations after five passes in 3 h 50 min and was stopped with the working session.
+freeze"), and no top of that RTL has finished its route yet. The build folder of runs slice J and
+top 25 was lost with its machine. Run slice K builds the slice again from synthesis and repeats every
+stage figure of run slice J (`runs/slice-K.rst`). Run top 27 builds the top from synthesis on it,
+with the pin-density padding fixed (1f17c57): placement WNS -3.5 ps, tree -46.6 ps, global route
+-13.6 ps with hold +12.0 ps and no overflow (run top 25: -32.7 ps; `runs/top-rebuild.rst`). Its
+detailed route was running at this commit (35,450 violations after the first pass).
 The top's sign-off figures below are those of run top 24, a layout of the RTL before 6a208a7, and
 stand for that RTL only. The top of run top 24 is
 run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
@@ -63,7 +65,7 @@ Figures come from the RTL of commit 3017ac5 (frozen) and the flow of the run tha
 top's RTL has changed since, at 6a208a7, and its layout figures (run top 24) are of the RTL before it.
 The slice that `signoff` judged last is run slice J, which repeats run slice I's figures; run slice I is the flow of 04b11f1 from the floorplan on and the third
 ECO round of d74697a, which 4aa9d21 repeats byte for byte (`runs/slice-I.rst`); runs slice G and H, with the flow of 471a2c3 and before,
-passed as well. Run top 24 is built on slice H's views, run top 25 on slice J's. The top that `signoff` judged is run top 24:
+passed as well. Run top 24 is built on slice H's views, run top 25 on slice J's, run top 27 on slice K's. The top that `signoff` judged is run top 24:
 synthesis to the tree of run top 14 (flow of 1f944c2), the global and detailed route of 30146e3 (run
 top 17), the first two ECO rounds of 7080e9c (run top 20), the third ECO round of 4aa9d21 and the final
 stage of 02e51ff. The run table
@@ -209,24 +211,30 @@ Closed in this state of the repository:
   the register that sign-off picks at each corner in either mode (`runs/slice-J.rst`).
 - The slice builds again from synthesis on a new machine and signs off (run slice J, `SIGNOFF PASS`,
   28 passed, every figure of run slice I again, `runs/slice-J.rst`).
+- The global route's pin-density padding looks up each cell by itself and stops on a name that it
+  cannot find (1f17c57). In run top 25 the names, passed to `get_cells` as one list, had their brackets
+  escaped twice, and 17 registers of the 928 cells got no padding (STA-0349); run top 17 used the same
+  code. Run top 27 padded all 928 cells, and its global route repair ended at -13.6 ps against run top
+  25's -32.7 ps (`runs/top-rebuild.rst`). A bogus name stops the stage with an error (probe on slice
+  K's power-grid checkpoint).
+- A wider spine was tried at placement on the synthesis of run top 25 (runs top 26a to 26d,
+  `runs/top-spine.rst`): it times better (-10.1 ps against -23.3 ps at placement) but packs the densest
+  5 um squares denser (30.4 pins/um2 against 24.3), and spreading the cells costs more timing than the
+  spine gains; the top keeps run top 25's floorplan. None of the trials was routed.
+- The slice builds again from synthesis on another new machine and repeats every stage figure of run
+  slice J (run slice K, `runs/slice-K.rst`); the top of run top 27 stands on it.
 
 Open, with the figure that stands:
 
-- The top of the current RTL (6a208a7) has no routed database: run top 25 passed its global route
-  (placement WNS -3.5 ps, TNS -16.6 ps; tree WNS -46.6 ps; global route WNS -32.7 ps, TNS -1,181.6 ps,
-  hold +12.0 ps after 411 delay cells, no overflow; `runs/top-rebuild.rst`). Its detailed route, ECO
-  rounds, final stage, hand-off views, whole `signoff` run and own checks have not run. The global route
-  first stopped on overflow in the incremental route after its setup repair; the top's stage now routes
-  every net again in such a case (`flow/groute_top.tcl`, cfdac21), and did so once. On this machine,
-  about twice as slow as the one of runs top 14 to 24, the top's detailed route reached 541 violations
-  after five passes in 3 h 50 min on fourteen threads (run top 17: 160 in about 2 h) and was stopped
-  with the working session; a detailed route does not go on from a stopped one, so it runs again whole
-  from the global route's checkpoint, and the ECO rounds after it in a working session of their own.
+- The top of the current RTL (6a208a7) has no finished layout: run top 27 passed its global route
+  (placement WNS -3.5 ps, TNS -16.6 ps; tree WNS -46.6 ps; global route WNS -13.6 ps, TNS -359.5 ps,
+  hold +12.0 ps after 393 delay cells, no overflow; `runs/top-rebuild.rst`), and its detailed route
+  was running at this commit. Its ECO rounds, final stage, hand-off views, whole `signoff` run and own
+  checks have not run. On this machine, about twice as slow as the one of runs top 14 to 24, run top
+  25's detailed route reached 541 violations after five passes in 3 h 50 min on fourteen threads (run
+  top 17: 160 in about 2 h) and was stopped with its working session; a detailed route does not go on
+  from a stopped one, so the ECO rounds after the route need a working session of their own.
 - The top's hand-off SDCs have not been written for the current RTL; they wait for its final stage.
-- The global route's pin-density padding passes the cells' database names to `get_cells` as one list,
-  which escapes the brackets twice: in run top 25, 17 registers of its 928 cells were not found
-  (STA-0349) and got no padding, and run top 17 used the same code (`runs/top-rebuild.rst`). The fix
-  waits for the next run of the stage.
 - Two makes on one build folder race on the content stamps (`runs/slice-J.rst`): run one make at a time
   per build folder.
 - Top sign-off (run top 24, whole run): electrical and size stay open, each with its row in
@@ -358,7 +366,8 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the ECO rounds that route take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 and 14; each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 1ab4a18 with an empty HOME: 13 passed,
-0 failed, in 16 min 36 s at the lowest priority beside the top's detailed route on fourteen threads;
-the later commits change only documents, this file and run records. Its four step groups run side by side; the top's function checks
-are the longest.
+(`.ci/run`, which calls `make test`) passed on a clean clone of 9344245 with an empty HOME: 13 passed,
+0 failed, in 47 min 48 s at the lowest priority beside the top's detailed route on fourteen threads of
+fifteen cores (16 min 36 s on 1ab4a18, beside run top 25's detailed route on fourteen threads); the later
+commits change only documents, this file and run records. Its four step groups run side by side; the
+top's function checks are the longest.
