@@ -103,6 +103,11 @@ target took 46 s on four threads, 33 s of it for the build.
      - not run
      - 10 of 11
 
+The ``reload`` run joined both lists with the RTL change of 6a208a7. ``make bench8`` on a31dca7 (that
+RTL; 545 s on one build job at the lowest priority, beside the top's detailed route) passes 11 of its
+12 runs; ``order`` is the one miss, as below (its first error now at cycle 23,905, since the bench's
+resets start with an edge, de5d5d7), and ``reload`` passes in 18.7 s.
+
 The order miss
 --------------
 

@@ -271,7 +271,8 @@ Open, with the figure that stands:
 - The idle-power check starts its gate-level simulation with every flop at 0, because from a random
   start the project's own cell models held `apb_pready` high in APB reset; the same netlist passes
   `signoff`'s gate-level runs from random starts, so the fault is in those models.
-- The 8-lane build runs the top-level testbench (`make bench8`, outside CI): 11 of 12 runs pass. The
+- The 8-lane build runs the top-level testbench (`make bench8`, outside CI): 11 of 12 runs pass (on
+  a31dca7). The
   `order` run fails, a listed miss of that variant: with a lag of 5 windows, two-window bursts make
   gains late and the windows around the breach leave above their caps (`runs/bench-eight-lanes.rst`).
   The 16-lane plan of record is not affected.
