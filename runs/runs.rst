@@ -470,10 +470,10 @@ placed core.
      - densest 5 um squares 24.3, 30.4, 25.0, 28.5 pins/um2; the top keeps run top 25's floorplan
    * - slice K
      - opl_slice, 3017ac5 RTL, flow of 1f17c57 on a clean build folder of a new machine (detailed route and first ECO round on twelve threads)
-     - synthesis to GDS, views, hand-off views with an SDC per mode (``runs/slice-K.rst``)
-     - +0.1 (final stage, slow)
+     - synthesis to GDS, views, hand-off views with an SDC per mode; ``signoff`` whole: SIGNOFF PASS (28 passed, the record check among them) (``runs/slice-K.rst``)
+     - +1.6 (sign-off, SS)
      - 0
-     - +12.2 (final stage, fast)
+     - +12.0 (sign-off, FF)
      - 0
      - 0 violations after the route and after the ECO route
      - 45,506 cells; every stage figure of slice J again; route 5,122 s, ECO 4,818 s

@@ -40,3 +40,22 @@ each), as slice J's did, keep the 124 driving cells and set ``scan_en`` to 0 (fu
 The slice's views for the top were written again at the start of the next working session, since
 the new checkout's ``flow/views.tcl`` is newer than the views; the four files came out byte for byte
 as before (MD5 compared), so the top's floorplan stamp held and no top stage ran again.
+
+Sign-off
+--------
+
+``signoff run signoff/opl_slice.toml -j 2``, both modes, without ``--record``, so that its record
+check compares every figure with the recorded ones in ``runs/signoff.csv``; at the lowest priority
+beside the top's detailed route on fourteen threads, so it took 8,883 s (slice J: 1,938 s at six
+jobs). Its check lines are in ``runs/signoff-slice-K.txt``; the figures come from its report::
+
+    SIGNOFF PASS opl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    record      21 of 21 items passed
+    slack       setup 1.6 ps at SS (func), hold 12.0 ps at FF
+    clocks      port skew 29.3 ps (at most 44.45), clock slew 44.4 ps
+    ir          0.199 % (1.39 mV)
+    bench       14 of 14 items; gatesim 22 of 22
+    mutants     86.7 % (control 95.0 %)
+    coverage    4 of 4 items
+
+These are slice J's figures. Run slice K is the slice that sign-off judged last.

@@ -63,7 +63,7 @@ names another run.
 
 Figures come from the RTL of commit 3017ac5 (frozen) and the flow of the run that each row names; the
 top's RTL has changed since, at 6a208a7, and its layout figures (run top 24) are of the RTL before it.
-The slice that `signoff` judged last is run slice J, which repeats run slice I's figures; run slice I is the flow of 04b11f1 from the floorplan on and the third
+The slice that `signoff` judged last is run slice K (`SIGNOFF PASS`, 28 passed, `runs/slice-K.rst`), which repeats run slice J's and so run slice I's figures; run slice I is the flow of 04b11f1 from the floorplan on and the third
 ECO round of d74697a, which 4aa9d21 repeats byte for byte (`runs/slice-I.rst`); runs slice G and H, with the flow of 471a2c3 and before,
 passed as well. Run top 24 is built on slice H's views, run top 25 on slice J's, run top 27 on slice K's. The top that `signoff` judged is run top 24:
 synthesis to the tree of run top 14 (flow of 1f944c2), the global and detailed route of 30146e3 (run
@@ -222,7 +222,8 @@ Closed in this state of the repository:
   5 um squares denser (30.4 pins/um2 against 24.3), and spreading the cells costs more timing than the
   spine gains; the top keeps run top 25's floorplan. None of the trials was routed.
 - The slice builds again from synthesis on another new machine and repeats every stage figure of run
-  slice J (run slice K, `runs/slice-K.rst`); the top of run top 27 stands on it.
+  slice J, and its whole `signoff` run gives `SIGNOFF PASS` with 28 passed, the record check among
+  them (run slice K, `runs/slice-K.rst`); the top of run top 27 stands on it.
 
 Open, with the figure that stands:
 
