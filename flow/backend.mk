@@ -29,14 +29,23 @@ ECO_REPAIR ?= 1
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.
-# Its detailed route is capped at sixteen passes, so that a routed database and its GDS fit in one working
-# day: run top 16 took 28, 40, 32 and 20 minutes for its first four at twelve threads and then 5, 4, 3
+# Its ECO round's detailed route is capped at sixteen passes (the first route at eight, below), so that
+# a routed database and its GDS fit in one working day: run top 16 took 28, 40, 32 and 20 minutes for its first four at twelve threads and then 5, 4, 3
 # and 3 minutes for passes five to eight, on 608 to 136 markers, and stopped at the old cap of eight
 # with 94. The markers left stand in the route report and in sign-off's drc.
 # The global route's settings for the top (flow/groute.tcl): padding in the squares of densest pins, the
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
 opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
   GROUTE_SLEW_MARGIN=30 TOP_HOLD_TARGET_PS=12
+# The detailed route stage's settings. The top's first detailed route is capped at eight passes: in run
+# top 27, passes 0 to 7 ended 4 h 07 min after the stage started, on fourteen threads (35,450 violations
+# after the first, 91 after the eighth), and below 100 violations the router turns to "guides tiles"
+# passes, which ran on one thread (pass 8: 53 min for 91 to 48). At sixteen passes the route would not
+# end within a working session. Its markers do not reach the layout: the first ECO round takes every
+# wire off and routes the top again from its guides, with the cap of sixteen; the first route serves
+# that round's extraction and repair.
+opl_slice_DROUTE := $(opl_slice_ROUTE)
+opl_top_DROUTE := $(opl_top_ROUTE) ROUTE_PASSES=8
 # The top's first ECO stage adds buffers and delay cells (30 ps of hold on paths from the stream ports
 # and the slices' outputs) and routes the whole top again from its guides, as the slice's does: the
 # incremental mode (ECO_ROUTE=incremental) did not route clean in run top 19's trials, since the router
@@ -83,9 +92,9 @@ $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute
 	$$(call run_stage,$(1),groute,$$($(1)_ROUTE),$(OPENROAD) -exit -no_init $$($(1)_GROUTE_TCL))
 
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_groute.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/route.tcl $$($(1)_DIR)/6_groute.odb,$$($(1)_ROUTE))
+	$$(call content_stamp,flow/common.tcl flow/route.tcl $$($(1)_DIR)/6_groute.odb,$$($(1)_DROUTE))
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
-	$$(call run_stage,$(1),route,$$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/route.tcl)
+	$$(call run_stage,$(1),route,$$($(1)_DROUTE),$(OPENROAD) -exit -no_init flow/route.tcl)
 
 # ECO
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb flow-force

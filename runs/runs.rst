@@ -479,7 +479,7 @@ placed core.
      - 45,506 cells; every stage figure of slice J again; route 5,122 s, ECO 4,818 s
    * - top 27
      - opl_top, 6a208a7 RTL, on slice K; flow of 1f17c57 from synthesis, eight threads; detailed route on fourteen threads
-     - global route; detailed route running (``runs/top-rebuild.rst``)
+     - global route; detailed route stopped in its tenth pass (91 violations after the eighth pass, 48 after the ninth, a one-thread "guides tiles" pass of 53 min); no routed database (``runs/top-rebuild.rst``)
      - -3.5 (placement); -46.6 (tree); -13.6 (global route)
      - -16.6 (placement); -20,967.5 (tree); -359.5 (global route)
      - +12.0 (global route, after 393 delay cells)

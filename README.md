@@ -17,7 +17,10 @@ top 25 was lost with its machine. Run slice K builds the slice again from synthe
 stage figure of run slice J (`runs/slice-K.rst`). Run top 27 builds the top from synthesis on it,
 with the pin-density padding fixed (1f17c57): placement WNS -3.5 ps, tree -46.6 ps, global route
 -13.6 ps with hold +12.0 ps and no overflow (run top 25: -32.7 ps; `runs/top-rebuild.rst`). Its
-detailed route was running at this commit (35,450 violations after the first pass).
+detailed route reached 91 violations after eight passes (4 h 07 min on fourteen threads) and 48 after
+a ninth, which ran on one thread for 53 min, and was stopped in its tenth pass before the working
+session had to land; the top's first route is now capped at eight passes (the first ECO round routes
+the top again from its guides).
 The top's sign-off figures below are those of run top 24, a layout of the RTL before 6a208a7, and
 stand for that RTL only. The top of run top 24 is
 run top 20's routed database (run top 17's route through an ECO that adds buffers and delay cells and
@@ -229,12 +232,18 @@ Open, with the figure that stands:
 
 - The top of the current RTL (6a208a7) has no finished layout: run top 27 passed its global route
   (placement WNS -3.5 ps, TNS -16.6 ps; tree WNS -46.6 ps; global route WNS -13.6 ps, TNS -359.5 ps,
-  hold +12.0 ps after 393 delay cells, no overflow; `runs/top-rebuild.rst`), and its detailed route
-  was running at this commit. Its ECO rounds, final stage, hand-off views, whole `signoff` run and own
-  checks have not run. On this machine, about twice as slow as the one of runs top 14 to 24, run top
-  25's detailed route reached 541 violations after five passes in 3 h 50 min on fourteen threads (run
-  top 17: 160 in about 2 h) and was stopped with its working session; a detailed route does not go on
-  from a stopped one, so the ECO rounds after the route need a working session of their own.
+  hold +12.0 ps after 393 delay cells, no overflow; `runs/top-rebuild.rst`). Its detailed route
+  (cap of sixteen passes) reached 35,450, 7,617, 6,166, 621, 290, 195, 131 and 91 violations in passes
+  0 to 7 (4 h 07 min on fourteen threads) and 48 in pass 8, a "guides tiles" pass that the router runs
+  below 100 violations and that ran on one thread for 53 min; at that pace sixteen passes take about
+  eleven hours, so it was stopped in pass 9, and a stopped route writes no database. The top's first
+  detailed route is now capped at eight passes (`opl_top_DROUTE` in `flow/backend.mk`), about 4 h 10
+  min here, since the first ECO round takes every wire off and routes the top again from its guides.
+  That ECO route keeps the cap of sixteen and must end with no marker; its own one-thread passes may
+  take it past a working session, which is not answered yet. The route, the ECO rounds, final stage,
+  hand-off views, whole `signoff` run and own checks of the current RTL's top have not run to their
+  end; a detailed route does not go on from a stopped one, so the route and the ECO rounds need a
+  working session each, with the build folder kept between them.
 - The top's hand-off SDCs have not been written for the current RTL; they wait for its final stage.
 - Two makes on one build folder race on the content stamps (`runs/slice-J.rst`): run one make at a time
   per build folder.
