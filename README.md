@@ -377,8 +377,8 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 and `opl_slice_THREADS`, `opl_top_THREADS` (clock tree and after, 6 and 8) to pin the flow's thread
 counts; the detailed route and the ECO rounds that route take `opl_slice_ROUTE_THREADS` and
 `opl_top_ROUTE_THREADS` (12 and 14; each runs alone). A run repeats exactly at a fixed count. CI
-(`.ci/run`, which calls `make test`) passed on a clean clone of 9344245 with an empty HOME: 13 passed,
-0 failed, in 47 min 48 s at the lowest priority beside the top's detailed route on fourteen threads of
-fifteen cores (16 min 36 s on 1ab4a18, beside run top 25's detailed route on fourteen threads); the later
-commits change only documents, this file and run records. Its four step groups run side by side; the
+(`.ci/run`, which calls `make test`) passed on a clean clone of 849e5e9 with an empty HOME: 13 passed,
+0 failed, in 13 min 57 s on an otherwise idle machine (on 9344245: 47 min 48 s at the lowest priority
+beside the top's detailed route on fourteen threads of fifteen cores); the later commits change only
+this file. Its four step groups run side by side; the
 top's function checks are the longest.
