@@ -97,7 +97,7 @@ Closed:
   changes no output (`runs/mutants-survivors.rst`).
 - The top's clock-domain crossings are listed for `signoff`, which passes them on the routed top.
 - Two makes that check one stamp together no longer share its temporary file (a2282b8).
-- The cause of the detailed router's one-thread passes, read in OpenROAD's source. Below 100
+- The cause of the detailed router's one-thread passes, read in OpenROAD's public source. Below 100
   violations the router leaves its optimization passes for "guides tiles" and "stubborn tiles"
   passes, which make one worker per guide box that meets a marker and run overlapping boxes in
   serial batches. Markers in clusters or on long guides therefore give one worker per batch. No
@@ -163,8 +163,9 @@ before it, extracted in a session of its own.
 The final stage reads the third round's database.
 
 `ECO_ROUTE=incremental` in `flow/eco.tcl` takes off only the wires of nets that changed and routes
-those in the routed block. No level uses it. It last ran in run top 21, where the route did not come
-out clean.
+those in the routed block. No level selects it, so neither the build nor CI runs it. It
+last ran at 02e51ff, as a third round on run top 20's swapped database (run top 21), where its route
+stopped twice on DRT-1231 and did not come out clean.
 
 ## Layout of the repository
 
@@ -208,5 +209,5 @@ exactly only at a fixed count: `NUM_THREADS` (placement and before, 8), `opl_sli
 `opl_top_ROUTE_THREADS` for the detailed route and the ECO round that routes (12 and 14, each run
 alone). Run one make at a time per build folder.
 
-CI (`.ci/run`, which calls `make test`) last passed on a clean clone of 849e5e9 with an empty HOME: 13
-passed, 0 failed, in 13 min 57 s. It has not run on the later commits yet.
+CI (`.ci/run`, which calls `make test`) passed on a clean clone of 443fe5f with an empty HOME: 13
+passed, 0 failed, in 15 min 14 s, beside the slice's placement and clock tree on eight threads.
