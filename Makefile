@@ -48,13 +48,31 @@ top: opl_top-place
 
 # FULL RUN
 # Both levels from the RTL to GDS with their hand-off views, whole sign-off of each level, slice first,
-# then the project's own checks. Every step runs, and the target fails if any of them failed.
-signoff: opl_slice-final opl_slice-handoff opl_top-final opl_top-handoff opl_top-bumps
-	@status=0; \
+# then the project's own checks. Each level is built and signed off in turn, so that a level whose
+# build fails leaves the other's sign-off standing; the top is built on the slice's views, so a slice
+# that fails to build leaves the top unbuilt too. Every step runs, and the target fails if any of them
+# failed. The build log of each level is build/LEVEL.build.log, its sign-off log build/LEVEL.signoff.log.
+SIGNOFF_BUILD_opl_slice := opl_slice-final opl_slice-handoff
+SIGNOFF_BUILD_opl_top := opl_top-final opl_top-handoff opl_top-bumps
+signoff:
+	@mkdir -p build; status=0; \
 	for level in opl_slice opl_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml > build/$$level.signoff.log 2>&1; \
-	  tail -n 1 build/$$level.signoff.log; \
-	  tail -n 1 build/$$level.signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)' || status=1; \
+	  if [ $$level = opl_top ] && [ "$$slice_built" = 0 ]; then \
+	    echo "$$level: not built and not signed off, since the slice that it is built on failed to build"; \
+	    status=1; continue; \
+	  fi; \
+	  targets="$(SIGNOFF_BUILD_opl_slice)"; [ $$level = opl_top ] && targets="$(SIGNOFF_BUILD_opl_top)"; \
+	  if $(MAKE) $$targets > build/$$level.build.log 2>&1; then \
+	    [ $$level = opl_slice ] && slice_built=1; \
+	    $(SIGNOFF) run signoff/$$level.toml > build/$$level.signoff.log 2>&1; \
+	    echo "$$level: $$(tail -n 1 build/$$level.signoff.log)"; \
+	    tail -n 1 build/$$level.signoff.log | grep -q '^SIGNOFF \(PASS\|OPEN\)' || status=1; \
+	  else \
+	    [ $$level = opl_slice ] && slice_built=0; \
+	    tail -n 20 build/$$level.build.log; \
+	    echo "$$level: build failed and not signed off, see build/$$level.build.log"; \
+	    status=1; \
+	  fi; \
 	done; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -29,10 +29,10 @@ ECO_REPAIR ?= 1
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.
-# Its ECO round's detailed route is capped at sixteen passes (the first route at eight, below), so that
-# a routed database and its GDS fit in one working day: run top 16 took 28, 40, 32 and 20 minutes for its first four at twelve threads and then 5, 4, 3
-# and 3 minutes for passes five to eight, on 608 to 136 markers, and stopped at the old cap of eight
-# with 94. The markers left stand in the route report and in sign-off's drc.
+# ROUTE_PASSES=16 is the top's default cap; the first detailed route takes eight passes and the first
+# ECO round twenty-four (below), and markers that the round leaves go on with the database to sign-off's
+# routing check. Run top 16 took 28, 40, 32 and 20 minutes for its first four passes at
+# twelve threads and then 5, 4, 3 and 3 minutes for passes five to eight, on 608 to 136 markers.
 # The global route's settings for the top (flow/groute.tcl): padding in the squares of densest pins, the
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
 opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
@@ -42,15 +42,18 @@ opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_D
 # after the first, 91 after the eighth), and below 100 violations the router turns to "guides tiles"
 # passes, which ran on one thread (pass 8: 53 min for 91 to 48). At sixteen passes the route would not
 # end within a working session. Its markers do not reach the layout: the first ECO round takes every
-# wire off and routes the top again from its guides, with the cap of sixteen; the first route serves
+# wire off and routes the top again from its guides, with a cap of its own; the first route serves
 # that round's extraction and repair.
 opl_slice_DROUTE := $(opl_slice_ROUTE)
 opl_top_DROUTE := $(opl_top_ROUTE) ROUTE_PASSES=8
 # The top's first ECO stage adds buffers and delay cells (30 ps of hold on paths from the stream ports
 # and the slices' outputs) and routes the whole top again from its guides, as the slice's does: the
 # incremental mode (ECO_ROUTE=incremental) did not route clean in run top 19's trials, since the router
-# cannot move the wires that it keeps. The route takes about as long as the first one.
-opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_HOLD_MARGIN_PS=30
+# cannot move the wires that it keeps. The route takes about as long as the first one. Its cap is
+# twenty-four passes: at sixteen, a whole run of 6fc551b ended the route with 7 markers. Below 100
+# markers a pass makes its workers only about the markers, so its time goes with the markers left
+# (run top 27's first route: 53 min for a pass on 91).
+opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_HOLD_MARGIN_PS=30 ROUTE_PASSES=24
 # The full route moves the clock wires too, and run top 20 left two scan hold paths and a few setup paths
 # after it. A third round (6_3_eco, make LEVEL-eco_trim, flow/eco_trim.tcl) changes the flavour of flops
 # and clock buffers on those paths only, so that no wire changes. An incremental route of repaired nets
@@ -77,12 +80,13 @@ opl_top_STREAM_GDS := $(backend_gds) $(FLOW_BUILD)/opl_slice/6_final.gds
 define backend_level
 # Threads are pinned for every stage that these targets build.
 $$($(1)_DIR)/5_cts.odb $$($(1)_DIR)/6_groute.odb $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb \
-  $$($(1)_DIR)/6_2_eco.odb $$($(1)_DIR)/6_3_eco.odb $$($(1)_DIR)/6_final.odb: \
+  $$($(1)_DIR)/6_1_fix.odb $$($(1)_DIR)/6_2_eco.odb $$($(1)_DIR)/6_3_eco.odb $$($(1)_DIR)/6_final.odb: \
   NUM_THREADS = $$($(1)_THREADS)
 # The first ECO stage routes the slice again in detail, so it takes the route's threads too: at six it
 # took 3,823 s of run slice H's 6,890 s, and the slice's route at twelve threads led to the same
 # figures as at six (run slice H's ECO input, swaps and ECO passes equal run slice G's).
-$$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb: NUM_THREADS = $$($(1)_ROUTE_THREADS)
+# The route repair stage, outside the chain, routes in detail too.
+$$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/6_1_fix.odb: NUM_THREADS = $$($(1)_ROUTE_THREADS)
 
 # ROUTE
 # Global route and its repair, then detailed route, each with its own checkpoint.
@@ -102,6 +106,16 @@ $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb flow-force
 $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$(call run_stage,$(1),eco_extract,EXTRACT_DB=$$($(1)_DIR)/6_route.odb EXTRACT_SPEF=$$($(1)_DIR)/6_route.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
 	$$(call run_stage,$(1),eco,$$($(1)_ECO) ECO_STAGE=6_1_eco ECO_LOG=$$($(1)_DIR)/logs/eco.log ECO_INPUT=$$($(1)_DIR)/6_route.odb ECO_SPEF=$$($(1)_DIR)/6_route.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
+
+# ROUTE REPAIR, OUTSIDE THE CHAIN
+# make LEVEL-eco_fix routes again, in the routed level, the nets about the markers that the first
+# round's route left (flow/eco_fix.tcl), from the round's database and marker report. No stage reads
+# its database: its trial on the routed slice (make eco_fix-trial) made markers faster than it cleared
+# them, as every route here that kept the other nets' wires did (runs/route-repair.rst).
+$$($(1)_DIR)/stamps/eco_fix: $$($(1)_DIR)/6_1_eco.odb flow-force
+	$$(call content_stamp,flow/common.tcl flow/eco_fix.tcl $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/reports/6_1_eco_drc.rpt,$$($(1)_ROUTE))
+$$($(1)_DIR)/6_1_fix.odb: $$($(1)_DIR)/stamps/eco_fix
+	$$(call run_stage,$(1),eco_fix,$$($(1)_ROUTE) FIX_STAGE=6_1_fix FIX_LOG=$$($(1)_DIR)/logs/eco_fix.log FIX_INPUT=$$($(1)_DIR)/6_1_eco.odb FIX_DRC=$$($(1)_DIR)/reports/6_1_eco_drc.rpt FIX_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco_fix.tcl)
 
 $$($(1)_DIR)/stamps/eco_vt: $$($(1)_DIR)/6_1_eco.odb flow-force
 	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_1_eco.odb,$$($(1)_ECO))
@@ -152,10 +166,11 @@ $$($(1)_HANDOFF)/$(1).gds: $$($(1)_DIR)/6_final.gds
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-.PHONY: $(1)-groute $(1)-route $(1)-eco $(1)-eco_vt $(1)-eco_trim $(1)-final $(1)-handoff
+.PHONY: $(1)-groute $(1)-route $(1)-eco $(1)-eco_fix $(1)-eco_vt $(1)-eco_trim $(1)-final $(1)-handoff
 $(1)-groute: $$($(1)_DIR)/6_groute.odb
 $(1)-route: $$($(1)_DIR)/6_route.odb
 $(1)-eco: $$($(1)_DIR)/6_1_eco.odb
+$(1)-eco_fix: $$($(1)_DIR)/6_1_fix.odb
 $(1)-eco_vt: $$($(1)_DIR)/6_2_eco.odb
 $(1)-eco_trim: $$($(1)_DIR)/6_3_eco.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
@@ -171,3 +186,34 @@ signoff/opl_top.bumps.toml: $(opl_top_DIR)/3_pdn.odb flow/bumps.tcl flow/bump_ar
 
 .PHONY: opl_top-bumps
 opl_top-bumps: signoff/opl_top.bumps.toml
+
+# ROUTE REPAIR TRIAL
+# The route repair stage on a bad input: the routed slice with markers made on purpose by
+# tests/eco_fix_damage.tcl (pairs of abutting cells of one master swap places, so that each one's pins
+# lie under the other's wires), which the router's checker lists. The trial fails unless the damaged
+# database has markers and the stage leaves none. Outside CI: it needs the routed slice.
+FIX_TRIAL_DIR := $(FLOW_BUILD)/eco_fix_trial/opl_slice
+FIX_TRIAL_PAIRS ?= 4
+FIX_TRIAL_THREADS ?= 3
+.PHONY: eco_fix-trial
+eco_fix-trial: $(opl_slice_DIR)/6_route.odb
+	@rm -rf $(FIX_TRIAL_DIR) && mkdir -p $(FIX_TRIAL_DIR)/logs $(FIX_TRIAL_DIR)/reports
+	env DESIGN=opl_slice BUILD_DIR=$(FIX_TRIAL_DIR) NUM_THREADS=$(FIX_TRIAL_THREADS) TRIAL_PAIRS=$(FIX_TRIAL_PAIRS) \
+	  TRIAL_INPUT=$< TRIAL_OUTPUT=$(FIX_TRIAL_DIR)/damaged.odb TRIAL_DRC=$(FIX_TRIAL_DIR)/reports/damaged_drc.rpt \
+	  $(OPENROAD) -exit -no_init tests/eco_fix_damage.tcl > $(FIX_TRIAL_DIR)/logs/damage.log 2>&1 \
+	  || { tail -20 $(FIX_TRIAL_DIR)/logs/damage.log; exit 1; }
+	@grep '^DAMAGE: [0-9]* markers' $(FIX_TRIAL_DIR)/logs/damage.log
+	@grep -q '^DAMAGE: [1-9][0-9]* markers' $(FIX_TRIAL_DIR)/logs/damage.log || { echo "the damage made no marker"; exit 1; }
+	env DESIGN=opl_slice BUILD_DIR=$(FIX_TRIAL_DIR) NUM_THREADS=$(FIX_TRIAL_THREADS) $(opl_slice_ROUTE) FIX_STAGE=6_1_fix \
+	  FIX_LOG=$(FIX_TRIAL_DIR)/logs/eco_fix.log FIX_INPUT=$(FIX_TRIAL_DIR)/damaged.odb \
+	  FIX_DRC=$(FIX_TRIAL_DIR)/reports/damaged_drc.rpt FIX_OUTPUT=$(FIX_TRIAL_DIR)/6_1_fix.odb \
+	  $(OPENROAD) -exit -no_init flow/eco_fix.tcl > $(FIX_TRIAL_DIR)/logs/eco_fix.log 2>&1 \
+	  || { tail -20 $(FIX_TRIAL_DIR)/logs/eco_fix.log; exit 1; }
+	@grep '^ROUTE REPAIR' $(FIX_TRIAL_DIR)/logs/eco_fix.log
+	@grep -q '^ROUTE REPAIR: [0-9]* markers in, 0 left' $(FIX_TRIAL_DIR)/logs/eco_fix.log || { echo "the route repair left markers"; exit 1; }
+
+# The ECO stage's marker count against its bad inputs (tests/eco_markers_bad.tcl, in tclsh): a missing
+# report while the router counts markers, and a report that lists another number, must stop it.
+.PHONY: eco_markers-test
+eco_markers-test:
+	tclsh tests/eco_markers_bad.tcl

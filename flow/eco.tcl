@@ -63,8 +63,10 @@ set slvt_limit $::env(SLVT_TARGET_PCT)
 
 # Without a miss, or with repair turned off, the routed database goes on unchanged.
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+# The route stage's marker report goes with it, as this stage's own.
 if {($setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_misses == 0) || !$repair} {
   file copy -force $input $output
+  file copy -force $build_dir/reports/6_route_drc.rpt $build_dir/reports/${stage}_drc.rpt
   puts "ECO: no repair round (repair [expr {$repair ? "on" : "off"}])"
   exit
 }
@@ -378,13 +380,22 @@ proc route_again {nets} {
   }
 }
 
+# The markers of the last detailed route, as the router counts them. Its report must hold as many; a
+# route without markers that wrote no report gets an empty one.
 proc drc_markers {report} {
+  set markers [detailed_route_num_drvs]
   if {![file exists $report]} {
-    return 0
+    if {$markers} {
+      error "the detailed route counts $markers markers and wrote no report $report"
+    }
+    close [open $report w]
   }
   set channel [open $report]
-  set markers [regexp -all -line {^violation type} [read $channel]]
+  set listed [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
+  if {$listed != $markers} {
+    error "$report lists $listed markers where the detailed route counts $markers"
+  }
   return $markers
 }
 
@@ -465,11 +476,12 @@ if {$antennas ne "" && $antennas > 0 && $antenna_layers > 0} {
   puts "ECO ANTENNAS: $antennas nets over the rules after repair"
 }
 
+# Markers that the capped route leaves go on with the database, to sign-off's routing check; a route
+# here that keeps the other nets' wires made markers faster than it cleared them
+# (runs/route-repair.rst).
 set markers [drc_markers $drc_report]
 puts "ECO DETAILED ROUTE: $markers markers"
 if {$markers} {
-  # The database is kept beside the stage for reading; the stage itself fails.
-  write_db $build_dir/${stage}_markers.odb
-  error "the ECO's detailed route left $markers markers"
+  puts "ECO DETAILED ROUTE: a miss, the $markers markers in [file tail $drc_report] go on to sign-off's routing check"
 }
 write_db $output

@@ -52,6 +52,7 @@ top_flow_steps() {
   step top_early signoff_partial signoff/opl_top.toml --early build/opl_top/1_synth.v
   step targets_check_fails make check-floorplan-bad
   step scan_func_cases make scan_func-bad
+  step eco_markers make eco_markers-test
 }
 
 pids=""
@@ -64,4 +65,4 @@ wait $pids
 passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
