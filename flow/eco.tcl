@@ -63,10 +63,10 @@ set slvt_limit $::env(SLVT_TARGET_PCT)
 
 # Without a miss, or with repair turned off, the routed database goes on unchanged.
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
-# The route stage's marker report goes with it, as this stage's own.
+# The input's marker report, from the stage that routed it, goes with it as this stage's own.
 if {($setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_misses == 0) || !$repair} {
   file copy -force $input $output
-  file copy -force $build_dir/reports/6_route_drc.rpt $build_dir/reports/${stage}_drc.rpt
+  file copy -force $build_dir/reports/[file rootname [file tail $input]]_drc.rpt $build_dir/reports/${stage}_drc.rpt
   puts "ECO: no repair round (repair [expr {$repair ? "on" : "off"}])"
   exit
 }
