@@ -486,6 +486,24 @@ placed core.
      - 0 (global route; the incremental route after the repair left none)
      - n/a
      - 88,018 cells synthesised; 14,133 scan flops; 928 cells padded, every one found
+   * - slice N
+     - opl_slice, 3017ac5 RTL, on a clean build folder of a new machine: route with the flow of 6fc551b, then ``make signoff`` with the flow of 4cce074 and the top's build replaced by a missing target (``runs/route-repair.rst``)
+     - synthesis to GDS, hand-off views; ``signoff`` whole: SIGNOFF PASS (28 passed, the record check among them); the top's build failed at once, as planned
+     - +1.6 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0 violations after the route and after the ECO route
+     - 45,506 cells; every stage figure of slice K again; route 5,852 s, ECO 6,164 s
+   * - trial slice N-fix
+     - opl_slice, run slice N's routed database with 59 markers made on purpose; route repair stage of 4cce074 (outside the chain), three threads
+     - first pass of the repair route; stopped at the start of the second
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,136 violations after the first pass (1 h 32 min), from 59 markers
+     - 220 nets routed again, 52,016 kept their wires
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

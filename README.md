@@ -12,15 +12,23 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
-- **Slice.** Signed off. The whole `signoff` run of run slice K gives `SIGNOFF PASS` in both modes,
-  with 28 checks passed, the record check among them (`runs/slice-K.rst`).
+- **Slice.** Signed off. Run slice N built it again from synthesis on a clean build folder, through
+  `make signoff` (the flow of 4cce074; the record gives its differences), with every stage figure of
+  run slice K. Its whole `signoff` run gives `SIGNOFF PASS` in both modes, with 28 checks passed, the
+  record check among them (`runs/route-repair.rst`; run slice K, `runs/slice-K.rst`, gave the same).
 - **Top of the current RTL.** The top's RTL changed at 6a208a7 (the reload after a core reset, see
-  "RTL freeze"). No top of that RTL has a routed database yet. The furthest one went is run top 27:
+  "RTL freeze"). No top of that RTL has been routed here. The furthest one went is run top 27:
   placement WNS -3.5 ps, tree -46.6 ps, global route -13.6 ps with hold +12.0 ps after 393 delay
   cells and no overflow, then a detailed route stopped in its tenth pass with 48 violations. Its
   build folder was lost with its machine, so the top is built again from synthesis. Its detailed
   route, ECO rounds, final stage, hand-off views with the func and shift SDCs, whole `signoff` run and own checks
-  have not run.
+  have not run here.
+- **Whole run of 6fc551b.** A whole `make signoff` of 6fc551b from a clean checkout, run on two other
+  machines (their logs are not in the repository), reached the top's first ECO round. Its route,
+  capped at sixteen passes, left 7 markers; the stage stopped on them, and the run ended before either
+  level was signed off. From 4cce074 the round is capped at twenty-four passes, markers that it leaves
+  go on with the database to `signoff`'s routing check, and `make signoff` signs off each level once
+  that level is built (`runs/route-repair.rst`). None of this has run on the top.
 - **Last finished top.** The last top layout that reached GDS and a whole `signoff` run is run top 24.
   It is built from the RTL of 3017ac5, before the mend, and carries both defects that 6a208a7 mends.
   A shadow write in the cycle in which the reload after a core reset issues is carried into the core
@@ -34,7 +42,7 @@ The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff` command
 
 ## Targets and results
 
-Slice figures are those of the signed-off slice (runs slice I to K give the same figures). Top figures
+Slice figures are those of the signed-off slice (runs slice I to K and N give the same figures). Top figures
 are those of run top 24's whole `signoff` run, on the RTL before 6a208a7, unless a row says otherwise.
 The run records in `runs/` give the reports behind each figure. "Estimate" marks a figure that rests on
 unextracted wires or on the SRAM's typical-only model.
@@ -60,7 +68,7 @@ unextracted wires or on the SRAM's typical-only model.
 | Coverage | 90% lines and branches | 100% | 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 27 of 30, 18 of 20 (26 of 30, 18 of 20 on the RTL of 6a208a7) | `signoff` |
 | Flat timing | every mode and corner met across both levels | | **missed**, func FF hold -4.8 ps at 4 endpoints | `checks/flat_timing.tcl` |
-| Sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS`, 28 passed (run slice K) | **SIGNOFF OPEN**, 27 passed, size and electrical open | `signoff` whole |
+| Sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS`, 28 passed (runs slice K and N) | **SIGNOFF OPEN**, 27 passed, size and electrical open | `signoff` whole |
 
 The top's size is dominated by the solver (53% of the cells, its 16 lanes 27%; `runs/top-size.rst`).
 An 8-lane build would save about 12,600 cells and still miss, and reaching 54,000 needs a different
@@ -81,8 +89,8 @@ Closed:
   of the reload. It fails on the RTL before 6a208a7 and passes at 16 and 8 lanes.
 - Constraints by mode (`func`, `shift`), the flow from synthesis to GDS with content-stamped
   checkpoints, the floorplans of both levels, scan insertion, and CI.
-- The slice, signed off (run slice K), and rebuilt from the committed files on each new machine with
-  the same stage figures (runs slice J and K).
+- The slice, signed off (runs slice K and N), and rebuilt from the committed files on each new machine
+  with the same stage figures (runs slice J, K and N).
 - Hand-off views per level (`make handoff`): LEF, Liberty per corner each in a session of its own,
   GDS, netlist, SPEF, and one SDC per mode written with both corners' extracted parasitics loaded, so
   that the port budgets count from the register that sign-off picks. Proved on the slice (run slice
@@ -97,6 +105,12 @@ Closed:
   changes no output (`runs/mutants-survivors.rst`).
 - The top's clock-domain crossings are listed for `signoff`, which passes them on the routed top.
 - Two makes that check one stamp together no longer share its temporary file (a2282b8).
+- `make signoff` builds and signs off each level in turn, slice first, so that a top whose build
+  fails leaves the slice's sign-off standing, and the target still fails (4cce074; run slice N, with
+  the top's build replaced by a missing target).
+- The first ECO round's marker count is the router's own, and a report that is missing or lists
+  another number stops the stage (`make eco_markers-test`, in CI, seen to fail on the count of
+  6fc551b, which read a missing report as no marker).
 - The cause of the detailed router's one-thread passes, read in OpenROAD's public source. Below 100
   violations the router leaves its optimization passes for "guides tiles" and "stubborn tiles"
   passes, which make one worker per guide box that meets a marker and run overlapping boxes in
@@ -108,10 +122,19 @@ Open:
 - The top of the current RTL has no finished layout (see "State"). From synthesis, on the slice's
   final views, its stages to the global route take about two hours on this kind of machine, and its
   detailed route, capped at eight passes, about 4 h 10 min on fourteen threads with about 90 markers
-  left (run top 27). The first ECO round then routes the top again from its guides and has to end
-  with no marker, and its own "guides tiles" passes below 100 violations run on one thread, so its
+  left (run top 27). The first ECO round then routes the top again from its guides, capped at
+  twenty-four passes, and its own "guides tiles" passes below 100 violations run on one thread, so its
   run time is not known. The route and the rounds after it need the build folder to be kept
   between working sessions.
+- Whether the top's first ECO round ends with no marker at twenty-four passes is not known: at
+  sixteen it left 7 in a whole run of 6fc551b. Markers that it leaves are a miss in `signoff`'s
+  routing check, with their count.
+- No stage repairs the markers that a capped route leaves short of routing the whole level again.
+  The route repair stage (`make LEVEL-eco_fix`, `flow/eco_fix.tcl`, outside the chain) routes again
+  the nets about the markers while the other nets keep their wires. Its trial on the routed slice
+  (`make eco_fix-trial`, trial slice N-fix) turned 59 markers made on purpose into 2,136 violations in
+  its first pass and was stopped: the trial fails, a listed miss (`runs/route-repair.rst`). A route that
+  holds the other nets as fixed special wires has not been tried.
 - The top's func and shift hand-off SDCs have not been written for the current RTL. They wait for its
   final stage.
 - Top size, 82,392 cells against 54,000 (`signoff/pending`, run top 24).
@@ -151,12 +174,12 @@ top placed worse over the whole spine, so the RTL stays as frozen.
 ## ECO stages
 
 Both levels run the same three rounds after the detailed route, each a scripted stage with its own
-checkpoint. Each reads the parasitics of the database
-before it, extracted in a session of its own.
+checkpoint. Each reads the parasitics of the database before it, extracted in a session of its own.
+Markers that the first round's route leaves go on with the database to `signoff`'s routing check.
 
 | Round | Stage, command | What it changes |
 |---|---|---|
-| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). Every signal and clock wire is then taken off, and the level is routed again in detail from its guides, the top capped at sixteen passes |
+| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). Every signal and clock wire is then taken off, and the level is routed again in detail from its guides, the top capped at twenty-four passes |
 | Second | `6_2_eco`, `make LEVEL-eco_vt` (`flow/vt_swap.tcl`) | Threshold swaps only, on the first round's extraction. No cell is added or moved and no wire changes |
 | Third | `6_3_eco`, `make LEVEL-eco_trim` (`flow/eco_trim.tcl`) | Flavour steps of the flops and clock buffers on the paths that are left, so no wire changes. A clock-buffer step stays only while every port register is within 43.45 ps of the registers' mean clock arrival at both corners. A database without misses goes on unchanged |
 
@@ -192,7 +215,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, as CI runs it: tables, model, cases, `signoff` function checks and coverage of both levels, the slice through placement, early sign-off of both levels, floorplan and scan checks |
+| `make test` | The test command, as CI runs it: tables, model, cases, `signoff` function checks and coverage of both levels, the slice through placement, early sign-off of both levels, floorplan and scan checks, and the ECO stage's marker count against its bad inputs |
 | `make bench` | The eleven testbench runs in Verilator, outside `signoff` |
 | `make bench8` | The testbench on an 8-lane build, twelve runs |
 | `make opl_slice-place`, `make opl_top-place` | One level through placement; each stage writes a checkpoint under `build/LEVEL/` |
@@ -200,8 +223,10 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | `make LEVEL-groute`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-eco_vt`, `LEVEL-eco_trim` | One level through that stage |
 | `make opl_slice-final`, `make opl_top-final` | One level through the final stage to GDS; the top reads the routed slice's views |
 | `make handoff` | Hand-off views of both levels under `build/LEVEL/handoff/` |
-| `make signoff` | Both levels from the RTL to GDS, `signoff` whole at each level, slice first, then the own checks |
+| `make signoff` | Each level in turn, slice first, from the RTL to GDS with its hand-off views and then `signoff` whole, then the own checks. A level whose build fails is reported as not signed off (a failed slice leaves the top unbuilt) and does not stop the other's sign-off; the target fails if any step failed. Build logs in `build/LEVEL.build.log`, sign-off logs in `build/LEVEL.signoff.log` |
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
+| `make eco_markers-test` | The ECO stage's marker count against its bad inputs (in CI) |
+| `make eco_fix-trial` | The route repair stage, outside the chain, on the routed slice with markers made on purpose (outside CI; a listed miss) |
 
 `build/` is a work folder and is never committed. Thread counts are pinned, since a run repeats
 exactly only at a fixed count: `NUM_THREADS` (placement and before, 8), `opl_slice_THREADS` and
@@ -209,5 +234,5 @@ exactly only at a fixed count: `NUM_THREADS` (placement and before, 8), `opl_sli
 `opl_top_ROUTE_THREADS` for the detailed route and the ECO round that routes (12 and 14, each run
 alone). Run one make at a time per build folder.
 
-CI (`.ci/run`, which calls `make test`) passed on a clean clone of 443fe5f with an empty HOME: 13
-passed, 0 failed, in 15 min 14 s, beside the slice's placement and clock tree on eight threads.
+CI (`.ci/run`, which calls `make test`) passed on a clean clone of 4de12d3 with an empty HOME: 14
+passed, 0 failed, in 16 min 44 s, partly beside run slice N's own checks.
