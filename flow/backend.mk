@@ -29,31 +29,32 @@ ECO_REPAIR ?= 1
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.
-# ROUTE_PASSES=16 is the top's default cap; the first detailed route takes eight passes and the first
-# ECO round twenty-four (below), and markers that the round leaves go on with the database to sign-off's
-# routing check. Run top 16 took 28, 40, 32 and 20 minutes for its first four passes at
+# ROUTE_PASSES=16 is the top's default cap; the first detailed route takes four passes and each try of
+# the first ECO round's held route ten (below), and markers that the round leaves go on with the database
+# to sign-off's routing check. Run top 16 took 28, 40, 32 and 20 minutes for its first four passes at
 # twelve threads and then 5, 4, 3 and 3 minutes for passes five to eight, on 608 to 136 markers.
 # The global route's settings for the top (flow/groute.tcl): padding in the squares of densest pins, the
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
 opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
   GROUTE_SLEW_MARGIN=30 TOP_HOLD_TARGET_PS=12
-# The detailed route stage's settings. The top's first detailed route is capped at eight passes: in run
-# top 27, passes 0 to 7 ended 4 h 07 min after the stage started, on fourteen threads (35,450 violations
-# after the first, 91 after the eighth), and below 100 violations the router turns to "guides tiles"
-# passes, which ran on one thread (pass 8: 53 min for 91 to 48). At sixteen passes the route would not
-# end within a working session. Its markers do not reach the layout: the first ECO round takes every
-# wire off and routes the top again from its guides, with a cap of its own; the first route serves
-# that round's extraction and repair.
+# The detailed route stage's settings. The top's first detailed route is capped at four passes: in run
+# top 27, passes 0 to 3 ended about 3 h 30 min after the stage started, on fourteen threads, with 621
+# violations (35,450 after the first pass), and passes 4 to 7 took another 45 minutes for 621 to 91,
+# after which the router's "guides tiles" passes ran on one thread (pass 8: 53 min for 91 to 48). The
+# route has to end within the working session that starts it. Its markers go to the first ECO round,
+# which routes the nets in them again with every other net held (below).
 opl_slice_DROUTE := $(opl_slice_ROUTE)
-opl_top_DROUTE := $(opl_top_ROUTE) ROUTE_PASSES=8
+opl_top_DROUTE := $(opl_top_ROUTE) ROUTE_PASSES=4
 # The top's first ECO stage adds buffers and delay cells (30 ps of hold on paths from the stream ports
-# and the slices' outputs) and routes the whole top again from its guides, as the slice's does: the
-# incremental mode (ECO_ROUTE=incremental) did not route clean in run top 19's trials, since the router
-# cannot move the wires that it keeps. The route takes about as long as the first one. Its cap is
-# twenty-four passes: at sixteen, a whole run of 6fc551b ended the route with 7 markers. Below 100
-# markers a pass makes its workers only about the markers, so its time goes with the markers left
-# (run top 27's first route: 53 min for a pass on 91).
-opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_HOLD_MARGIN_PS=30 ROUTE_PASSES=24
+# and the slices' outputs) and then routes in held mode (ECO_ROUTE=held, flow/eco.tcl): the nets that
+# changed, the nets beside moved cells and the nets in the first route's markers are routed again, while
+# every other net is held as fixed special wires (flow/hold.tcl) and keeps its wire. Nets in the
+# markers that a try leaves are routed in the next, up to five tries of at most ten passes each. A full
+# route from the guides, as the slice's round makes, would take as long as the first route; the
+# incremental mode, which keeps the other nets' wires as ordinary wires, did not route clean (runs top
+# 19 and 21), since the router rips those up about the nets that it routes. Markers that the last try
+# leaves go on with the database to sign-off's routing check.
+opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=held ECO_PORT_HOLD_MARGIN_PS=30 ROUTE_PASSES=10
 # The full route moves the clock wires too, and run top 20 left two scan hold paths and a few setup paths
 # after it. A third round (6_3_eco, make LEVEL-eco_trim, flow/eco_trim.tcl) changes the flavour of flops
 # and clock buffers on those paths only, so that no wire changes. An incremental route of repaired nets
@@ -102,7 +103,7 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
 
 # ECO
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_route.odb,$$($(1)_ECO))
+	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/hold.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_route.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$(call run_stage,$(1),eco_extract,EXTRACT_DB=$$($(1)_DIR)/6_route.odb EXTRACT_SPEF=$$($(1)_DIR)/6_route.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
 	$$(call run_stage,$(1),eco,$$($(1)_ECO) ECO_STAGE=6_1_eco ECO_LOG=$$($(1)_DIR)/logs/eco.log ECO_INPUT=$$($(1)_DIR)/6_route.odb ECO_SPEF=$$($(1)_DIR)/6_route.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
@@ -113,12 +114,12 @@ $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 # its database: its trial on the routed slice (make eco_fix-trial) made markers faster than it cleared
 # them, as every route here that kept the other nets' wires did (runs/route-repair.rst).
 $$($(1)_DIR)/stamps/eco_fix: $$($(1)_DIR)/6_1_eco.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/eco_fix.tcl $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/reports/6_1_eco_drc.rpt,$$($(1)_ROUTE))
+	$$(call content_stamp,flow/common.tcl flow/eco_fix.tcl flow/hold.tcl $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/reports/6_1_eco_drc.rpt,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_1_fix.odb: $$($(1)_DIR)/stamps/eco_fix
 	$$(call run_stage,$(1),eco_fix,$$($(1)_ROUTE) FIX_STAGE=6_1_fix FIX_LOG=$$($(1)_DIR)/logs/eco_fix.log FIX_INPUT=$$($(1)_DIR)/6_1_eco.odb FIX_DRC=$$($(1)_DIR)/reports/6_1_eco_drc.rpt FIX_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco_fix.tcl)
 
 $$($(1)_DIR)/stamps/eco_vt: $$($(1)_DIR)/6_1_eco.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_1_eco.odb,$$($(1)_ECO))
+	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/hold.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_1_eco.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_2_eco.odb: $$($(1)_DIR)/stamps/eco_vt
 	$$(call run_stage,$(1),eco_vt_extract,EXTRACT_DB=$$($(1)_DIR)/6_1_eco.odb EXTRACT_SPEF=$$($(1)_DIR)/6_1_eco.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
 	$$(call run_stage,$(1),eco_vt,$$($(1)_ECO) ECO_ROUTE=none ECO_STAGE=6_2_eco ECO_LOG=$$($(1)_DIR)/logs/eco_vt.log ECO_INPUT=$$($(1)_DIR)/6_1_eco.odb ECO_SPEF=$$($(1)_DIR)/6_1_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
@@ -194,7 +195,7 @@ opl_top-bumps: signoff/opl_top.bumps.toml
 # database has markers and the stage leaves none. Outside CI: it needs the routed slice.
 FIX_TRIAL_DIR := $(FLOW_BUILD)/eco_fix_trial/opl_slice
 FIX_TRIAL_PAIRS ?= 4
-FIX_TRIAL_THREADS ?= 3
+FIX_TRIAL_THREADS ?= 4
 .PHONY: eco_fix-trial
 eco_fix-trial: $(opl_slice_DIR)/6_route.odb
 	@rm -rf $(FIX_TRIAL_DIR) && mkdir -p $(FIX_TRIAL_DIR)/logs $(FIX_TRIAL_DIR)/reports
@@ -204,7 +205,7 @@ eco_fix-trial: $(opl_slice_DIR)/6_route.odb
 	  || { tail -20 $(FIX_TRIAL_DIR)/logs/damage.log; exit 1; }
 	@grep '^DAMAGE: [0-9]* markers' $(FIX_TRIAL_DIR)/logs/damage.log
 	@grep -q '^DAMAGE: [1-9][0-9]* markers' $(FIX_TRIAL_DIR)/logs/damage.log || { echo "the damage made no marker"; exit 1; }
-	env DESIGN=opl_slice BUILD_DIR=$(FIX_TRIAL_DIR) NUM_THREADS=$(FIX_TRIAL_THREADS) $(opl_slice_ROUTE) FIX_STAGE=6_1_fix \
+	env DESIGN=opl_slice BUILD_DIR=$(FIX_TRIAL_DIR) NUM_THREADS=$(FIX_TRIAL_THREADS) $(opl_slice_ROUTE) ROUTE_PASSES=10 FIX_STAGE=6_1_fix \
 	  FIX_LOG=$(FIX_TRIAL_DIR)/logs/eco_fix.log FIX_INPUT=$(FIX_TRIAL_DIR)/damaged.odb \
 	  FIX_DRC=$(FIX_TRIAL_DIR)/reports/damaged_drc.rpt FIX_OUTPUT=$(FIX_TRIAL_DIR)/6_1_fix.odb \
 	  $(OPENROAD) -exit -no_init flow/eco_fix.tcl > $(FIX_TRIAL_DIR)/logs/eco_fix.log 2>&1 \

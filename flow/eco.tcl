@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/vt_swap.tcl
+source flow/hold.tcl
 
 # One ECO round on a routed database, from ECO_INPUT (with its SPEF from a session of its own, since
 # extraction drops the router's patches from the database in memory) to ECO_OUTPUT.
@@ -12,8 +13,13 @@ source flow/vt_swap.tcl
 #                 twice with DRT-1231, on untouched scan-enable pins at the edges of its workers
 #                 (runs/slice-F.rst); a route with no wires left has none of those.
 # ECO_ROUTE=incremental  the same repairs, but only the wires of nets whose pins changed or whose cells
-#                 moved come off, and the detailed router routes those in the routed block. The top takes
-#                 this, because its full route takes about two and a half hours.
+#                 moved come off, and the detailed router routes those in the routed block, where it
+#                 also rips up the kept wires about them. No level takes this mode (runs top 19 and 21).
+# ECO_ROUTE=held  the nets of incremental mode and the nets in the input's markers are routed again,
+#                 while every other signal and clock net is held as fixed special wires for the route
+#                 (flow/hold.tcl) and gets its own wire back after it. Nets in the markers that a route
+#                 leaves are routed again in the next try, up to five tries. A database with markers goes
+#                 through this round even without a timing miss. The top takes this mode.
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -61,12 +67,61 @@ if {[info exists ::env(ECO_PORT_HOLD_MARGIN_PS)]} {
 }
 set slvt_limit $::env(SLVT_TARGET_PCT)
 
-# Without a miss, or with repair turned off, the routed database goes on unchanged.
+# The input's markers, from the report of the stage that routed it. Each net that a marker names, and
+# each net on a pin that it names, is routed again in held mode. A line that names no known source is
+# left aside; a marker whose sources give no net stops the stage in held mode.
+set input_report $build_dir/reports/[file rootname [file tail $input]]_drc.rpt
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  set markers 0
+  foreach entry [lrange [regexp -all -inline -line {^\s*violation type.*$|^\s*srcs:.*$} $text] 0 end] {
+    if {[regexp {violation type} $entry]} {
+      incr markers
+      continue
+    }
+    foreach source [lrange [regexp -inline {srcs:(.*)$} $entry] 1 1] {
+      foreach item $source {
+        set net NULL
+        if {[regexp {^net:(.+)$} $item -> name]} {
+          set net [$block findNet $name]
+        } elseif {[regexp {^iterm:(.+)$} $item -> name]} {
+          set iterm [$block findITerm $name]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [list $markers $nets]
+}
+set input_markers 0
+set input_marker_nets {}
+if {$route_mode eq "held"} {
+  if {![file exists $input_report]} {
+    error "held mode needs the input's marker report $input_report"
+  }
+  lassign [marker_nets $input_report] input_markers input_marker_nets
+  puts "ECO INPUT: $input_markers markers, [dict size $input_marker_nets] nets in them"
+  if {$input_markers && ![dict size $input_marker_nets]} {
+    error "the input's $input_markers markers name no routable net"
+  }
+}
+
+# Without a miss or a marker to route, or with repair turned off, the routed database goes on
+# unchanged.
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
 # The input's marker report, from the stage that routed it, goes with it as this stage's own.
-if {($setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_misses == 0) || !$repair} {
+if {($setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_misses == 0 && !$input_markers) || !$repair} {
   file copy -force $input $output
-  file copy -force $build_dir/reports/[file rootname [file tail $input]]_drc.rpt $build_dir/reports/${stage}_drc.rpt
+  file copy -force $input_report $build_dir/reports/${stage}_drc.rpt
   puts "ECO: no repair round (repair [expr {$repair ? "on" : "off"}])"
   exit
 }
@@ -222,7 +277,7 @@ dict for {name place} [cell_places] {
   }
 }
 set neighbour_nets {}
-if {$route_mode eq "incremental"} {
+if {$route_mode in {incremental held}} {
   set gap [expr {[$block getDbUnitsPerMicron] / 2}]
   set rows {}
   foreach inst [$block getInsts] {
@@ -269,8 +324,9 @@ set unguided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {$route_mode eq "incremental"} {
+  if {$route_mode in {incremental held}} {
     set touched [expr {[dict exists $neighbour_nets $name] || ![dict exists $pins_before $name]
+      || [dict exists $input_marker_nets $name]
       || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
     foreach iterm [$net getITerms] {
       if {[dict exists $moved [[$iterm getInst] getName]]} {
@@ -420,15 +476,82 @@ if {[info exists ::env(ROUTE_PASSES)]} {
   set passes $::env(ROUTE_PASSES)
 }
 set last_iteration [expr {$passes - 1}]
-# A pin without an access point (DRT-1231) stops the router in either mode: its cell is freed as above
+# The router, in held mode with every net that has no guides held for the route (flow/hold.tcl).
+proc route_detail {args} {
+  if {$::route_mode ne "held"} {
+    return [detailed_route {*}$args]
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getGuides]]} continue
+    if {[$net getWire] ne "NULL"} {
+      lappend held $net
+    }
+  }
+  set start [clock seconds]
+  set boxes [hold_nets $held]
+  puts "ECO HOLD: [llength $held] nets held as $boxes special boxes ([expr {[clock seconds] - $start}] s)"
+  set failed [catch {detailed_route {*}$args} message options]
+  set released [release_nets]
+  puts "ECO HOLD: $released nets released"
+  if {$failed} {
+    return -options $options $message
+  }
+  return $message
+}
+
+# In held mode each try routes one set of nets, and every other net keeps its guides aside and is held.
+# The first set is the nets that changed and the nets in the input's markers; each later one is the nets
+# in the markers that the try before left, held or not.
+proc route_set {nets} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {[dict exists $nets $name]} {
+      if {![llength [$net getGuides]] && [dict exists $::kept_guides $name]} {
+        foreach guide [dict get $::kept_guides $name] {
+          lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
+          set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+          $created setIsConnectedToTerm $to_term
+        }
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    } elseif {[llength [$net getGuides]]} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] xMin] [[$guide getBox] yMin] \
+          [[$guide getBox] xMax] [[$guide getBox] yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+      }
+      dict set ::kept_guides $name $guides
+      $net clearGuides
+    }
+  }
+}
+set held_tries 5
+
+# A pin without an access point (DRT-1231) stops the router in any mode: its cell is freed as above
 # and the route runs again, up to three times.
-for {set attempt 0} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]
+set route_nets {}
+if {$route_mode eq "held"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getGuides]]} {
+      dict set route_nets [$net getName] $net
+    }
+  }
+  puts "ECO HELD ROUTE: try 1 routes [dict size $route_nets] nets"
+}
+set try 1
+set pin_stops 0
+while {1} {
+  set failed [catch {route_detail -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]
   set again {}
   if {$failed} {
-    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+    if {$pin_stops == 3 || ![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
       error $message
     }
+    incr pin_stops
     set channel [open $::env(ECO_LOG)]
     set log [read $channel]
     close $channel
@@ -441,21 +564,41 @@ for {set attempt 0} {1} {incr attempt} {
     if {![dict size $again]} {
       error $message
     }
-  } else {
-    if {$route_mode ne "incremental" || $attempt == 3} break
-    set markers [drc_markers $drc_report]
-    if {!$markers} break
-    set channel [open $drc_report]
-    set text [read $channel]
-    close $channel
-    foreach {item name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]]} continue
-      dict set again $name $net
+    if {$route_mode eq "held"} {
+      set route_nets [dict merge $route_nets $again]
+      route_set $route_nets
+    } else {
+      route_again $again
     }
-    puts "ECO DETAILED ROUTE: $markers markers, [dict size $again] nets in them that kept their wires to route again"
-    if {![dict size $again]} break
+    continue
   }
+  if {$route_mode eq "held"} {
+    set markers [drc_markers $drc_report]
+    puts "ECO HELD ROUTE: try $try, [dict size $route_nets] nets routed, $markers markers"
+    if {!$markers || $try == $held_tries} break
+    lassign [marker_nets $drc_report] listed route_nets
+    if {![dict size $route_nets]} {
+      error "the $markers markers of try $try name no routable net"
+    }
+    incr try
+    puts "ECO HELD ROUTE: try $try routes the [dict size $route_nets] nets in those markers"
+    route_set $route_nets
+    continue
+  }
+  if {$route_mode ne "incremental" || $try > 3} break
+  set markers [drc_markers $drc_report]
+  if {!$markers} break
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  foreach {item name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]]} continue
+    dict set again $name $net
+  }
+  puts "ECO DETAILED ROUTE: $markers markers, [dict size $again] nets in them that kept their wires to route again"
+  if {![dict size $again]} break
+  incr try
   route_again $again
 }
 
@@ -471,7 +614,7 @@ set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rp
 puts "ECO ANTENNAS: $antennas nets over the rules"
 if {$antennas ne "" && $antennas > 0 && $antenna_layers > 0} {
   repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
+  route_detail -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
   set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
   puts "ECO ANTENNAS: $antennas nets over the rules after repair"
 }
@@ -479,6 +622,16 @@ if {$antennas ne "" && $antennas > 0 && $antenna_layers > 0} {
 # Markers that the capped route leaves go on with the database, to sign-off's routing check; a route
 # here that keeps the other nets' wires made markers faster than it cleared them
 # (runs/route-repair.rst).
+# Every net gets back the guides that a held or incremental route kept aside.
+dict for {name guides} $kept_guides {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]]} continue
+  foreach guide $guides {
+    lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
+    set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $created setIsConnectedToTerm $to_term
+  }
+}
 set markers [drc_markers $drc_report]
 puts "ECO DETAILED ROUTE: $markers markers"
 if {$markers} {

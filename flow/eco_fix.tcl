@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 
 # ROUTE REPAIR (6_1_fix, make LEVEL-eco_fix): the markers that the first ECO round's detailed route
 # left, repaired on its routed database, from FIX_INPUT and that route's marker report FIX_DRC to
@@ -6,10 +7,10 @@ source flow/common.tcl
 #
 # A further detailed route of the whole level would start again from its first pass, so this stage
 # routes again only the nets in or beside a marker. Those nets lose their wires and keep their
-# global-route guides. Every other net loses its guides for this session, so that the router keeps its
-# wires: the router routes each net that has guides and keeps the wires of a net that has none. Each
-# later trial takes the nets about the markers that are left, with a wider margin. The guides come
-# back to every net before the database is written.
+# global-route guides. Every other net loses its guides for this session and is held for each route as
+# fixed special wires (flow/hold.tcl), then gets its own wire back. Each later trial takes the nets
+# about the markers that are left, with a wider margin. The guides come back to every net before the
+# database is written.
 #
 # A database without markers goes on unchanged. Markers that are left after the last trial go on with
 # the database; the count is printed here and the router's report is ${stage}_drc.rpt.
@@ -239,7 +240,8 @@ proc give_guides {net} {
   }
 }
 
-# A net to route again has its guides and no wires; every other net keeps its wires and has no guides.
+# A net to route again has its guides and no wires; every other net keeps its wires and has no guides,
+# and is held for the route.
 proc set_route {routed} {
   global block
   foreach net [$block getNets] {
@@ -289,7 +291,17 @@ foreach margin {0.5 1.0 2.0} {
   }
   set_route $routed
   incr routes
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[routable $net] && ![dict exists $routed [$net getName]] && [$net getWire] ne "NULL"} {
+      lappend held $net
+    }
+  }
+  set boxes [hold_nets $held]
+  puts "ROUTE REPAIR TRIAL $routes: [llength $held] nets held as $boxes special boxes"
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]
+  release_nets
+  if {$failed} {
     if {![string match *DRT-1231* $message] || ![info exists ::env(FIX_LOG)]} {
       error $message
     }
