@@ -29,7 +29,7 @@ ECO_REPAIR ?= 1
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.
-# ROUTE_PASSES=16 is the top's default cap; the first detailed route takes four passes and each try of
+# ROUTE_PASSES=16 is the top's default cap; the first detailed route takes three passes and each try of
 # the first ECO round's held route ten (below), and markers that the round leaves go on with the database
 # to sign-off's routing check. Run top 16 took 28, 40, 32 and 20 minutes for its first four passes at
 # twelve threads and then 5, 4, 3 and 3 minutes for passes five to eight, on 608 to 136 markers.
@@ -37,14 +37,15 @@ opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
 opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_DENSITY_LIMIT=22.5 CLOCK_PIN_TRACKS=3 \
   GROUTE_SLEW_MARGIN=30 TOP_HOLD_TARGET_PS=12
-# The detailed route stage's settings. The top's first detailed route is capped at four passes: in run
-# top 27, passes 0 to 3 ended about 3 h 30 min after the stage started, on fourteen threads, with 621
-# violations (35,450 after the first pass), and passes 4 to 7 took another 45 minutes for 621 to 91,
-# after which the router's "guides tiles" passes ran on one thread (pass 8: 53 min for 91 to 48). The
-# route has to end within the working session that starts it. Its markers go to the first ECO round,
-# which routes the nets in them again with every other net held (below).
+# The detailed route stage's settings. The top's first detailed route is capped at three passes, so
+# that it ends within the working session that starts it: in run top 27, on fourteen threads, pin access
+# and passes 0 to 2 took about 2 h 50 min (35,450, 7,617 and 6,166 violations), pass 3 another 40
+# minutes (621), and passes 4 to 7 another 45 (91), after which the router's "guides tiles" passes ran
+# on one thread (pass 8: 53 min for 91 to 48). Its markers go to the first ECO round, which routes the
+# nets in them again with every other net held (below); the first route serves that round's
+# extraction and repair.
 opl_slice_DROUTE := $(opl_slice_ROUTE)
-opl_top_DROUTE := $(opl_top_ROUTE) ROUTE_PASSES=4
+opl_top_DROUTE := $(opl_top_ROUTE) ROUTE_PASSES=3
 # The top's first ECO stage adds buffers and delay cells (30 ps of hold on paths from the stream ports
 # and the slices' outputs) and then routes in held mode (ECO_ROUTE=held, flow/eco.tcl): the nets that
 # changed, the nets beside moved cells and the nets in the first route's markers are routed again, while
