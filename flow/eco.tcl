@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/vt_swap.tcl
-source flow/hold.tcl
 
 # One ECO round on a routed database, from ECO_INPUT (with its SPEF from a session of its own, since
 # extraction drops the router's patches from the database in memory) to ECO_OUTPUT.
@@ -17,9 +16,11 @@ source flow/hold.tcl
 #                 also rips up the kept wires about them. No level takes this mode (runs top 19 and 21).
 # ECO_ROUTE=held  the nets of incremental mode and the nets in the input's markers are routed again,
 #                 while every other signal and clock net is held as fixed special wires for the route
-#                 (flow/hold.tcl) and gets its own wire back after it. Nets in the markers that a route
-#                 leaves are routed again in the next try, up to five tries. A database with markers goes
-#                 through this round even without a timing miss. The top takes this mode.
+#                 (flow/hold.tcl) and gets its own wire back after it, each try in a session of its own
+#                 (flow/held_route.tcl). Nets in the markers that a try leaves are routed again in the
+#                 next, up to five tries. A database with markers goes through this round even without a
+#                 timing miss. The antenna step below does not run in this mode; the kit's LEF has no
+#                 antenna rules, so it finds none in the other modes either. The top takes this mode.
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -319,6 +320,7 @@ report_stage ${stage}_placed
 # guides stay.
 set pins_after [net_pins]
 set kept_guides {}
+set route_names {}
 set nets 0
 set unguided 0
 foreach net [$block getNets] {
@@ -336,7 +338,10 @@ foreach net [$block getNets] {
     }
     # The router takes every net that has guides, and keeps the wires of a net that has none. The
     # guides are kept aside, for a net that a marker or a pin without access names later.
+    # In held mode every net keeps its guides here; each try's own session takes them off the nets
+    # that it holds (flow/held_route.tcl).
     if {!$touched} {
+      if {$route_mode eq "held"} continue
       set guides {}
       foreach guide [$net getGuides] {
         lappend guides [list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] xMin] [[$guide getBox] yMin] \
@@ -354,10 +359,96 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
     incr unguided
   }
+  lappend route_names $name
 }
 puts "ECO: $changed cells added or moved, wires of $nets nets taken off, $unguided nets without guides"
 if {$unguided} {
   error "$unguided nets have no global-route guides"
+}
+
+# HELD ROUTE
+# Each try runs flow/held_route.tcl in a session of its own, from the database that the try before
+# wrote: the router keeps its own copy of the design from one route to the next within a session, and
+# nets held in one route then stopped it in the next (DRT-0218). The first try routes the nets that
+# changed, the nets beside moved cells and the nets in the input's markers; each later try the nets in
+# the markers that the try before left, held or not. A pin without an access point (DRT-1231) adds the
+# nets on its cell, so that the held wires about it come free, and the try runs again, up to three
+# times in all. The last try's database and markers are the stage's.
+if {$route_mode eq "held"} {
+  set drc_report $build_dir/reports/${stage}_drc.rpt
+  set passes 65
+  if {[info exists ::env(ROUTE_PASSES)]} {
+    set passes $::env(ROUTE_PASSES)
+  }
+  set try_input $build_dir/${stage}_held_0.odb
+  write_db $try_input
+  set route_nets {}
+  foreach name $route_names {
+    dict set route_nets $name 1
+  }
+  set tries 5
+  set pin_stops 0
+  set try 1
+  while {1} {
+    set names_file $build_dir/${stage}_held_$try.nets
+    set channel [open $names_file w]
+    puts $channel [join [dict keys $route_nets] "\n"]
+    close $channel
+    set try_output $build_dir/${stage}_held_$try.odb
+    set try_log $build_dir/logs/${stage}_held_$try.log
+    puts "ECO HELD ROUTE: try $try routes [dict size $route_nets] nets"
+    set failed [catch {exec env HELD_INPUT=$try_input HELD_NETS=$names_file HELD_OUTPUT=$try_output \
+      HELD_DRC=$drc_report ROUTE_PASSES=$passes openroad -exit -no_init flow/held_route.tcl > $try_log 2>@1} message]
+    set channel [open $try_log]
+    set log [read $channel]
+    close $channel
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+      if {![llength $pins] || $pin_stops == 3} {
+        error "ECO HELD ROUTE: try $try stopped ([file tail $try_log]): [lindex [split [string trim $log] "\n"] end]"
+      }
+      incr pin_stops
+      set added 0
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        foreach cell_iterm [[$iterm getInst] getITerms] {
+          set net [$cell_iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+          if {![dict exists $route_nets [$net getName]]} {
+            dict set route_nets [$net getName] 1
+            incr added
+          }
+        }
+      }
+      puts "ECO HELD ROUTE: try $try stopped by DRT-1231 on [expr {[llength $pins] / 2}] pins, $added nets on their cells added"
+      if {!$added} {
+        error "ECO HELD ROUTE: try $try stopped by DRT-1231 and no net is left to free"
+      }
+      continue
+    }
+    if {![regexp {HELD ROUTE: (\d+) markers} $log -> markers]} {
+      error "ECO HELD ROUTE: try $try wrote no marker count ([file tail $try_log])"
+    }
+    puts "ECO HELD ROUTE: try $try, [dict size $route_nets] nets routed, $markers markers"
+    set try_input $try_output
+    if {!$markers || $try == $tries} break
+    lassign [marker_nets $drc_report] listed next
+    if {![dict size $next]} {
+      error "ECO HELD ROUTE: the $markers markers of try $try name no routable net"
+    }
+    set route_nets {}
+    foreach name [dict keys $next] {
+      dict set route_nets $name 1
+    }
+    incr try
+  }
+  file copy -force $try_input $output
+  puts "ECO DETAILED ROUTE: $markers markers"
+  if {$markers} {
+    puts "ECO DETAILED ROUTE: a miss, the $markers markers in [file tail $drc_report] go on to sign-off's routing check"
+  }
+  exit
 }
 
 # A pin left without an access point still stops the router (DRT-1231). Its cell then goes back to
@@ -420,11 +511,13 @@ proc free_pin {pin} {
   return $nets
 }
 
+# A new guide goes first in its net's list, so kept guides are made again from the last, which keeps
+# the net's order.
 # A net that kept its wires gets back its guides from the global route and loses its wires.
 proc route_again {nets} {
   dict for {name net} $nets {
     if {![llength [$net getGuides]] && [dict exists $::kept_guides $name]} {
-      foreach guide [dict get $::kept_guides $name] {
+      foreach guide [lreverse [dict get $::kept_guides $name]] {
         lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
         set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
         $created setIsConnectedToTerm $to_term
@@ -476,82 +569,15 @@ if {[info exists ::env(ROUTE_PASSES)]} {
   set passes $::env(ROUTE_PASSES)
 }
 set last_iteration [expr {$passes - 1}]
-# The router, in held mode with every net that has no guides held for the route (flow/hold.tcl).
-proc route_detail {args} {
-  if {$::route_mode ne "held"} {
-    return [detailed_route {*}$args]
-  }
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getGuides]]} continue
-    if {[$net getWire] ne "NULL"} {
-      lappend held $net
-    }
-  }
-  set start [clock seconds]
-  set boxes [hold_nets $held]
-  puts "ECO HOLD: [llength $held] nets held as $boxes special boxes ([expr {[clock seconds] - $start}] s)"
-  set failed [catch {detailed_route {*}$args} message options]
-  set released [release_nets]
-  puts "ECO HOLD: $released nets released"
-  if {$failed} {
-    return -options $options $message
-  }
-  return $message
-}
-
-# In held mode each try routes one set of nets, and every other net keeps its guides aside and is held.
-# The first set is the nets that changed and the nets in the input's markers; each later one is the nets
-# in the markers that the try before left, held or not.
-proc route_set {nets} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set name [$net getName]
-    if {[dict exists $nets $name]} {
-      if {![llength [$net getGuides]] && [dict exists $::kept_guides $name]} {
-        foreach guide [dict get $::kept_guides $name] {
-          lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
-          set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-          $created setIsConnectedToTerm $to_term
-        }
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    } elseif {[llength [$net getGuides]]} {
-      set guides {}
-      foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] xMin] [[$guide getBox] yMin] \
-          [[$guide getBox] xMax] [[$guide getBox] yMax] [$guide isCongested] [$guide isConnectedToTerm]]
-      }
-      dict set ::kept_guides $name $guides
-      $net clearGuides
-    }
-  }
-}
-set held_tries 5
-
-# A pin without an access point (DRT-1231) stops the router in any mode: its cell is freed as above
+# A pin without an access point (DRT-1231) stops the router in either mode: its cell is freed as above
 # and the route runs again, up to three times.
-set route_nets {}
-if {$route_mode eq "held"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getGuides]]} {
-      dict set route_nets [$net getName] $net
-    }
-  }
-  puts "ECO HELD ROUTE: try 1 routes [dict size $route_nets] nets"
-}
-set try 1
-set pin_stops 0
-while {1} {
-  set failed [catch {route_detail -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]
+for {set attempt 0} {1} {incr attempt} {
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]
   set again {}
   if {$failed} {
-    if {$pin_stops == 3 || ![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
       error $message
     }
-    incr pin_stops
     set channel [open $::env(ECO_LOG)]
     set log [read $channel]
     close $channel
@@ -564,41 +590,21 @@ while {1} {
     if {![dict size $again]} {
       error $message
     }
-    if {$route_mode eq "held"} {
-      set route_nets [dict merge $route_nets $again]
-      route_set $route_nets
-    } else {
-      route_again $again
-    }
-    continue
-  }
-  if {$route_mode eq "held"} {
+  } else {
+    if {$route_mode ne "incremental" || $attempt == 3} break
     set markers [drc_markers $drc_report]
-    puts "ECO HELD ROUTE: try $try, [dict size $route_nets] nets routed, $markers markers"
-    if {!$markers || $try == $held_tries} break
-    lassign [marker_nets $drc_report] listed route_nets
-    if {![dict size $route_nets]} {
-      error "the $markers markers of try $try name no routable net"
+    if {!$markers} break
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    foreach {item name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]]} continue
+      dict set again $name $net
     }
-    incr try
-    puts "ECO HELD ROUTE: try $try routes the [dict size $route_nets] nets in those markers"
-    route_set $route_nets
-    continue
+    puts "ECO DETAILED ROUTE: $markers markers, [dict size $again] nets in them that kept their wires to route again"
+    if {![dict size $again]} break
   }
-  if {$route_mode ne "incremental" || $try > 3} break
-  set markers [drc_markers $drc_report]
-  if {!$markers} break
-  set channel [open $drc_report]
-  set text [read $channel]
-  close $channel
-  foreach {item name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]]} continue
-    dict set again $name $net
-  }
-  puts "ECO DETAILED ROUTE: $markers markers, [dict size $again] nets in them that kept their wires to route again"
-  if {![dict size $again]} break
-  incr try
   route_again $again
 }
 
@@ -614,7 +620,7 @@ set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rp
 puts "ECO ANTENNAS: $antennas nets over the rules"
 if {$antennas ne "" && $antennas > 0 && $antenna_layers > 0} {
   repair_antennas -iterations 5 -ratio_margin 20
-  route_detail -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1
   set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
   puts "ECO ANTENNAS: $antennas nets over the rules after repair"
 }
@@ -622,11 +628,12 @@ if {$antennas ne "" && $antennas > 0 && $antenna_layers > 0} {
 # Markers that the capped route leaves go on with the database, to sign-off's routing check; a route
 # here that keeps the other nets' wires made markers faster than it cleared them
 # (runs/route-repair.rst).
-# Every net gets back the guides that a held or incremental route kept aside.
+# Every net gets back the guides that an incremental route kept aside. A new guide goes first in its
+# net's list, so they are made again from the last, which keeps the net's order.
 dict for {name guides} $kept_guides {
   set net [$block findNet $name]
-  if {[llength [$net getGuides]]} continue
-  foreach guide $guides {
+  if {$net eq "NULL" || [llength [$net getGuides]]} continue
+  foreach guide [lreverse $guides] {
     lassign $guide layer via_layer x_min y_min x_max y_max congested to_term
     set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
     $created setIsConnectedToTerm $to_term

@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/hold.tcl
 
 # ROUTE REPAIR (6_1_fix, make LEVEL-eco_fix): the markers that the first ECO round's detailed route
 # left, repaired on its routed database, from FIX_INPUT and that route's marker report FIX_DRC to
@@ -7,10 +6,10 @@ source flow/hold.tcl
 #
 # A further detailed route of the whole level would start again from its first pass, so this stage
 # routes again only the nets in or beside a marker. Those nets lose their wires and keep their
-# global-route guides. Every other net loses its guides for this session and is held for each route as
-# fixed special wires (flow/hold.tcl), then gets its own wire back. Each later trial takes the nets
-# about the markers that are left, with a wider margin. The guides come back to every net before the
-# database is written.
+# global-route guides. Every other net is held for the route as fixed special wires (flow/hold.tcl)
+# and gets its own wire back. Each trial routes from this stage's input in a session of its own
+# (flow/held_route.tcl); each later trial takes the nets about the markers that are left as well, with
+# a wider margin.
 #
 # A database without markers goes on unchanged. Markers that are left after the last trial go on with
 # the database; the count is printed here and the router's report is ${stage}_drc.rpt.
@@ -231,41 +230,6 @@ foreach net [$block getNets] {
 }
 puts "ROUTE REPAIR: [dict size $kept_guides] nets with guides"
 
-proc give_guides {net} {
-  if {[llength [$net getGuides]]} return
-  foreach guide [dict get $::kept_guides [$net getName]] {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
-    set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $created setIsConnectedToTerm $to_term
-  }
-}
-
-# A net to route again has its guides and no wires; every other net keeps its wires and has no guides,
-# and is held for the route.
-proc set_route {routed} {
-  global block
-  foreach net [$block getNets] {
-    if {![routable $net]} continue
-    if {[dict exists $routed [$net getName]]} {
-      give_guides $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    } else {
-      $net clearGuides
-    }
-  }
-}
-
-proc count_markers {report} {
-  set counted [llength [read_markers $report]]
-  set router [detailed_route_num_drvs]
-  if {$counted != $router} {
-    error "$report holds $counted markers where the router counts $router"
-  }
-  return $counted
-}
-
 # TRIALS
 # ROUTE_PASSES caps the router's passes as at the route stages (65 unless set). A pin without an
 # access point (DRT-1231) stops the router: the nets of its cell and those beside it are added, and the
@@ -274,7 +238,6 @@ set passes 65
 if {[info exists ::env(ROUTE_PASSES)]} {
   set passes $::env(ROUTE_PASSES)
 }
-set last_iteration [expr {$passes - 1}]
 set routed {}
 set left $markers_in
 set routes 0
@@ -289,25 +252,22 @@ foreach margin {0.5 1.0 2.0} {
     puts "ROUTE REPAIR: no net is added by the wider margin"
     break
   }
-  set_route $routed
   incr routes
-  set held {}
-  foreach net [$block getNets] {
-    if {[routable $net] && ![dict exists $routed [$net getName]] && [$net getWire] ne "NULL"} {
-      lappend held $net
-    }
-  }
-  set boxes [hold_nets $held]
-  puts "ROUTE REPAIR TRIAL $routes: [llength $held] nets held as $boxes special boxes"
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]
-  release_nets
+  # Each trial runs flow/held_route.tcl in a session of its own, from the input database: the router
+  # keeps its own copy of the design from one route to the next within a session, and nets held in
+  # one trial then stopped it in the next (DRT-0218).
+  set names_file $build_dir/${stage}_trial_$routes.nets
+  set channel [open $names_file w]
+  puts $channel [join [dict keys $routed] "\n"]
+  close $channel
+  set trial_output $build_dir/${stage}_trial_$routes.odb
+  set trial_log $build_dir/logs/${stage}_trial_$routes.log
+  set failed [catch {exec env HELD_INPUT=$input HELD_NETS=$names_file HELD_OUTPUT=$trial_output \
+    HELD_DRC=$drc_report ROUTE_PASSES=$passes openroad -exit -no_init flow/held_route.tcl > $trial_log 2>@1} message]
+  set channel [open $trial_log]
+  set log [read $channel]
+  close $channel
   if {$failed} {
-    if {![string match *DRT-1231* $message] || ![info exists ::env(FIX_LOG)]} {
-      error $message
-    }
-    set channel [open $::env(FIX_LOG)]
-    set log [read $channel]
-    close $channel
     set pins {}
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
       if {![dict exists $handled $pin]} {
@@ -316,7 +276,7 @@ foreach margin {0.5 1.0 2.0} {
       }
     }
     if {![llength $pins]} {
-      error $message
+      error "ROUTE REPAIR TRIAL $routes stopped ([file tail $trial_log]): [lindex [split [string trim $log] "\n"] end]"
     }
     # The pins' cells become markers of their own for the next trial.
     foreach pin $pins {
@@ -333,24 +293,25 @@ foreach margin {0.5 1.0 2.0} {
     puts "ROUTE REPAIR TRIAL $routes: stopped by DRT-1231 on [llength $pins] pins: [join $pins { }]"
     continue
   }
-  set left [count_markers $drc_report]
+  if {![regexp {HELD ROUTE: (\d+) markers} $log -> left]} {
+    error "ROUTE REPAIR TRIAL $routes wrote no marker count ([file tail $trial_log])"
+  }
+  set last_output $trial_output
+  set listed [llength [read_markers $drc_report]]
+  if {$listed != $left} {
+    error "$drc_report holds $listed markers where the router counts $left"
+  }
   puts "ROUTE REPAIR TRIAL $routes: $left markers after the route"
   if {!$left} break
   set markers [read_markers $drc_report]
 }
-if {![file exists $drc_report]} {
+if {![file exists $drc_report] || ![info exists last_output]} {
   error "no route of this stage wrote $drc_report"
-}
-
-# Every net gets its guides back, as the first ECO round left them.
-foreach net [$block getNets] {
-  if {[routable $net] && [dict exists $kept_guides [$net getName]]} {
-    give_guides $net
-  }
 }
 puts "ROUTE REPAIR: $markers_in markers in, $left left after $routes routes, [dict size $routed] nets routed again"
 if {$left} {
   puts "ROUTE REPAIR: $left markers go on with the database, to sign-off's routing check"
 }
-# The database is written ahead of any extraction, which would drop the router's patches.
-write_db $output
+# The last trial's session gave every net its guides back and wrote its database before any
+# extraction, which would drop the router's patches.
+file copy -force $last_output $output
