@@ -111,9 +111,10 @@ $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 
 # ROUTE REPAIR, OUTSIDE THE CHAIN
 # make LEVEL-eco_fix routes again, in the routed level, the nets about the markers that the first
-# round's route left (flow/eco_fix.tcl), from the round's database and marker report. No stage reads
-# its database: its trial on the routed slice (make eco_fix-trial) made markers faster than it cleared
-# them, as every route here that kept the other nets' wires did (runs/route-repair.rst).
+# round's route left (flow/eco_fix.tcl), from the round's database and marker report, with every other
+# net held. No stage reads its database: the top's first ECO round routes the nets in markers in its
+# own held tries. Its trial on the routed slice (make eco_fix-trial) passes with held nets, one session
+# a trial (runs/held-route.rst).
 $$($(1)_DIR)/stamps/eco_fix: $$($(1)_DIR)/6_1_eco.odb flow-force
 	$$(call content_stamp,flow/common.tcl flow/eco_fix.tcl flow/hold.tcl flow/held_route.tcl $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/reports/6_1_eco_drc.rpt,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_1_fix.odb: $$($(1)_DIR)/stamps/eco_fix

@@ -135,3 +135,7 @@ clock_tree_slice, scan_shift_slice, idle_power, bisection), and 10 failed, every
 top's build (bank_read, vt_mix_top, clock_tree_top, scan_shift_top, idle_power_top, scan_func and the
 four flat_timing sessions). The make ended at 02:30 with exit status 2, as it must with a level
 unbuilt.
+
+Since d2916b1 the route repair stage holds every other net as fixed special wires and routes each
+trial in a session of its own, and ``make eco_fix-trial`` passes on the same damaged slice (trial
+slice N-fix2, ``runs/held-route.rst``).

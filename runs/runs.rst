@@ -504,6 +504,42 @@ placed core.
      - n/a
      - 2,136 violations after the first pass (1 h 32 min), from 59 markers
      - 220 nets routed again, 52,016 kept their wires
+   * - trial slice N-held
+     - opl_slice, run slice N's routed database; first ECO round in held mode (flow of 64a20ea), four threads, scratch build folder (``runs/held-route.rst``)
+     - first and second ECO rounds; no ``signoff`` check read it
+     - +0.9 (second round's input); +5.5 (second round's result)
+     - 0.0
+     - +12.4 (second round's result)
+     - n/a
+     - 0 markers after four passes of the held route (18 min 56 s for the round)
+     - 11 cells added or moved, 98 nets routed, 52,149 held
+   * - trial slice N-held2
+     - opl_slice, run slice N's routed database with 59 markers made on purpose; first ECO round in held mode of d2916b1 (one session a try), three threads, scratch build folder (``runs/held-route.rst``)
+     - first and second ECO rounds; no ``signoff`` check read it
+     - -1.4 (second round's input); +9.7 (second round's result)
+     - n/a
+     - +12.4 (second round's result)
+     - n/a
+     - 0 markers after four passes of the first try (24 min for the round)
+     - 11 cells added or moved, 122 nets routed (24 of them in the input's markers), 52,125 held
+   * - trial slice N-fix2
+     - opl_slice, run slice N's routed database with 59 markers made on purpose; route repair stage with held nets, one session a trial (d2916b1), four threads
+     - ``make eco_fix-trial`` passes (status 0); earlier forms of 64a20ea stopped on DRT-0218 in the second trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 markers after the first trial, 0 after the second (59 in)
+     - 220 nets routed in the first trial, 265 in the second, 51,971 held
+   * - top 30
+     - opl_top, 6a208a7 RTL, on run slice N's views; flow of 64a20ea from synthesis (eight threads), detailed route of 62e2cac on fourteen threads (``runs/held-route.rst``)
+     - global route; detailed route (three passes) ended in its second pass by the out-of-memory killer beside two trials; no routed database
+     - -3.5 (placement); -46.6 (tree); -13.6 (global route)
+     - -16.6 (placement); -20,967.5 (tree); -359.5 (global route)
+     - +12.0 (global route, after 393 delay cells)
+     - 0 (global route)
+     - 35,450 violations after the first pass, as run top 27
+     - run top 27's figures at every stage to the global route
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

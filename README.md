@@ -16,19 +16,22 @@ The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff` command
   `make signoff` (the flow of 4cce074; the record gives its differences), with every stage figure of
   run slice K. Its whole `signoff` run gives `SIGNOFF PASS` in both modes, with 28 checks passed, the
   record check among them (`runs/route-repair.rst`; run slice K, `runs/slice-K.rst`, gave the same).
+  The stamps of its ECO rounds changed at 64a20ea and d2916b1 (`flow/hold.tcl` and
+  `flow/held_route.tcl` joined them; the slice's rounds still route in full), so a clean build runs
+  them again; run top 30 kept run slice N's databases.
 - **Top of the current RTL.** The top's RTL changed at 6a208a7 (the reload after a core reset, see
-  "RTL freeze"). No top of that RTL has been routed here. The furthest one went is run top 27:
-  placement WNS -3.5 ps, tree -46.6 ps, global route -13.6 ps with hold +12.0 ps after 393 delay
-  cells and no overflow, then a detailed route stopped in its tenth pass with 48 violations. Its
-  build folder was lost with its machine, so the top is built again from synthesis. Its detailed
-  route, ECO rounds, final stage, hand-off views with the func and shift SDCs, whole `signoff` run and own checks
-  have not run here.
+  "RTL freeze"). No top of that RTL has a finished layout. Run top 30 built it from synthesis on run
+  slice N's views with the flow of 64a20ea through the global route, with run top 27's figures at
+  every stage (global route: setup -13.6 ps, hold +12.0 ps, no overflow). Its detailed route, capped
+  at three passes (62e2cac), was ended in its second pass by the machine's out-of-memory killer, since
+  two trials had been started beside it, and wrote no database. The detailed route, the first ECO
+  round (in held mode, below), the later rounds, the final stage, the hand-off views with the func and
+  shift SDCs, the whole `signoff` run and the own checks have not run (`runs/held-route.rst`).
 - **Whole run of 6fc551b.** A whole `make signoff` of 6fc551b from a clean checkout, run on two other
-  machines (their logs are not in the repository), reached the top's first ECO round. Its route,
-  capped at sixteen passes, left 7 markers; the stage stopped on them, and the run ended before either
-  level was signed off. From 4cce074 the round is capped at twenty-four passes, markers that it leaves
-  go on with the database to `signoff`'s routing check, and `make signoff` signs off each level once
-  that level is built (`runs/route-repair.rst`). None of this has run on the top.
+  machines (their logs are not in the repository), reached the top's first ECO round, whose full route
+  left 7 markers; the stage stopped on them and neither level was signed off. Since 4cce074 the make
+  signs off each level once it is built, and markers that the first round leaves go on to `signoff`'s
+  routing check (`runs/route-repair.rst`).
 - **Last finished top.** The last top layout that reached GDS and a whole `signoff` run is run top 24.
   It is built from the RTL of 3017ac5, before the mend, and carries both defects that 6a208a7 mends.
   A shadow write in the cycle in which the reload after a core reset issues is carried into the core
@@ -105,6 +108,15 @@ Closed:
   changes no output (`runs/mutants-survivors.rst`).
 - The top's clock-domain crossings are listed for `signoff`, which passes them on the routed top.
 - Two makes that check one stamp together no longer share its temporary file (a2282b8).
+- Held routes (`flow/hold.tcl`, `flow/held_route.tcl`; 64a20ea and d2916b1): a detailed route of some
+  nets while every other net is held as fixed special wires of its own and gets its own wire back
+  afterwards, which the router cannot rip up. Each such route runs in a session of its own, since the
+  router keeps its copy of the design between routes in one session; the block's stored access points
+  come off first, and every net gets its guides back as they came in. On the slice the first ECO
+  round in held mode routed its 98 changed nets to 0 markers in 18 min 56 s on four threads, against
+  6,164 s on twelve for the full route (trial slice N-held), and on a slice with 59 markers made on
+  purpose it routed the 24 nets in them with the changed nets to 0 markers in one try (trial slice
+  N-held2, `runs/held-route.rst`). The top's first ECO round takes this mode.
 - `make signoff` builds and signs off each level in turn, slice first, so that a top whose build
   fails leaves the slice's sign-off standing, and the target still fails (4cce074; run slice N, with
   the top's build replaced by a missing target).
@@ -119,22 +131,22 @@ Closed:
 
 Open:
 
-- The top of the current RTL has no finished layout (see "State"). From synthesis, on the slice's
-  final views, its stages to the global route take about two hours on this kind of machine, and its
-  detailed route, capped at eight passes, about 4 h 10 min on fourteen threads with about 90 markers
-  left (run top 27). The first ECO round then routes the top again from its guides, capped at
-  twenty-four passes, and its own "guides tiles" passes below 100 violations run on one thread, so its
-  run time is not known. The route and the rounds after it need the build folder to be kept
-  between working sessions.
-- Whether the top's first ECO round ends with no marker at twenty-four passes is not known: at
-  sixteen it left 7 in a whole run of 6fc551b. Markers that it leaves are a miss in `signoff`'s
-  routing check, with their count.
-- No stage repairs the markers that a capped route leaves short of routing the whole level again.
-  The route repair stage (`make LEVEL-eco_fix`, `flow/eco_fix.tcl`, outside the chain) routes again
-  the nets about the markers while the other nets keep their wires. Its trial on the routed slice
-  (`make eco_fix-trial`, trial slice N-fix) turned 59 markers made on purpose into 2,136 violations in
-  its first pass and was stopped: the trial fails, a listed miss (`runs/route-repair.rst`). A route that
-  holds the other nets as fixed special wires has not been tried.
+- The top of the current RTL has no finished layout (see "State"). From synthesis on the slice's
+  views, its stages to the global route take about two and a half hours here (run top 30: 8,632 s), and
+  its first detailed route, capped at three passes, about three hours on fourteen threads (run top 27's
+  pace), with some 30 GB of memory, so nothing large may run beside it. The route, the first ECO round
+  in held mode, the later rounds, the final stage, the hand-off views and the whole `signoff` run come
+  next; they need the build folder to be kept between working sessions.
+- The top's first ECO round in held mode has not run on the top. It routes the nets that changed and
+  the nets in the first route's markers (6,166 after three passes in run top 27) with every other
+  net held. Whether it ends with no marker, and in what time, is not known; on the slice it
+  routed 98 nets clean in four passes (trial slice N-held). Markers that it leaves are a miss in
+  `signoff`'s routing check, with their count.
+- The route repair stage (`make LEVEL-eco_fix`, `flow/eco_fix.tcl`) stays outside the chain, since the
+  top's first ECO round routes the nets in markers in its own tries. With held nets and one session a
+  trial it passes its trial (`make eco_fix-trial`, trial slice N-fix2: 59 markers made on purpose, 4
+  left after the first trial and 0 after the second, 53 minutes on four threads), where with the other
+  nets kept as regular wires it had turned them into 2,136 violations (trial slice N-fix).
 - The top's func and shift hand-off SDCs have not been written for the current RTL. They wait for its
   final stage.
 - Top size, 82,392 cells against 54,000 (`signoff/pending`, run top 24).
@@ -173,22 +185,29 @@ top placed worse over the whole spine, so the RTL stays as frozen.
 
 ## ECO stages
 
-Both levels run the same three rounds after the detailed route, each a scripted stage with its own
+Both levels run three rounds after the detailed route, each a scripted stage with its own
 checkpoint. Each reads the parasitics of the database before it, extracted in a session of its own.
 Markers that the first round's route leaves go on with the database to `signoff`'s routing check.
 
 | Round | Stage, command | What it changes |
 |---|---|---|
-| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). Every signal and clock wire is then taken off, and the level is routed again in detail from its guides, the top capped at twenty-four passes |
+| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). The slice then takes every signal and clock wire off and routes again in detail from its guides. The top routes in held mode: the changed nets, the nets beside moved cells and the nets in the first route's markers are routed, while every other net is held as fixed special wires (`flow/hold.tcl`) and keeps its wire; nets in markers that a try leaves are routed in the next, up to five tries of ten passes |
 | Second | `6_2_eco`, `make LEVEL-eco_vt` (`flow/vt_swap.tcl`) | Threshold swaps only, on the first round's extraction. No cell is added or moved and no wire changes |
 | Third | `6_3_eco`, `make LEVEL-eco_trim` (`flow/eco_trim.tcl`) | Flavour steps of the flops and clock buffers on the paths that are left, so no wire changes. A clock-buffer step stays only while every port register is within 43.45 ps of the registers' mean clock arrival at both corners. A database without misses goes on unchanged |
 
 The final stage reads the third round's database.
 
+The held mode has run on the slice only, as trials (`runs/held-route.rst`): the round routed its 98
+changed nets to 0 markers in 18 min 56 s on four threads, where the slice's full route takes 6,164 s
+on twelve, and the second round read setup +0.9 ps against -13.2 ps after the full route (trial slice
+N-held); with 59 markers made on purpose in its input it ended with 0 markers as well (trial slice
+N-held2). It has not run on the top.
+
 `ECO_ROUTE=incremental` in `flow/eco.tcl` takes off only the wires of nets that changed and routes
-those in the routed block. No level selects it, so neither the build nor CI runs it. It
-last ran at 02e51ff, as a third round on run top 20's swapped database (run top 21), where its route
-stopped twice on DRT-1231 and did not come out clean.
+those in the routed block while the other nets keep regular wires, which the router rips up about
+them. No level selects it, so neither the build nor CI runs it. It last ran at 02e51ff, as a third
+round on run top 20's swapped database (run top 21), where its route stopped twice on DRT-1231 and
+did not come out clean.
 
 ## Layout of the repository
 
@@ -226,7 +245,7 @@ scripts under `$FLOW_HOME/platforms/asap7`. Nothing from the platform is copied 
 | `make signoff` | Each level in turn, slice first, from the RTL to GDS with its hand-off views and then `signoff` whole, then the own checks. A level whose build fails is reported as not signed off (a failed slice leaves the top unbuilt) and does not stop the other's sign-off; the target fails if any step failed. Build logs in `build/LEVEL.build.log`, sign-off logs in `build/LEVEL.signoff.log` |
 | `make checks`, `make checks-bad` | The own checks, and each check against its bad case |
 | `make eco_markers-test` | The ECO stage's marker count against its bad inputs (in CI) |
-| `make eco_fix-trial` | The route repair stage, outside the chain, on the routed slice with markers made on purpose (outside CI; a listed miss) |
+| `make eco_fix-trial` | The route repair stage, outside the chain, on the routed slice with markers made on purpose (outside CI; passes at d2916b1, trial slice N-fix2) |
 
 `build/` is a work folder and is never committed. Thread counts are pinned, since a run repeats
 exactly only at a fixed count: `NUM_THREADS` (placement and before, 8), `opl_slice_THREADS` and
@@ -234,5 +253,6 @@ exactly only at a fixed count: `NUM_THREADS` (placement and before, 8), `opl_sli
 `opl_top_ROUTE_THREADS` for the detailed route and the ECO round that routes (12 and 14, each run
 alone). Run one make at a time per build folder.
 
-CI (`.ci/run`, which calls `make test`) passed on a clean clone of 4de12d3 with an empty HOME: 14
-passed, 0 failed, in 16 min 44 s, partly beside run slice N's own checks.
+CI (`.ci/run`, which calls `make test`) passed on a clean clone of d2916b1 (the commits after it
+change comments, the README and the records only) with an empty HOME: 14 passed, 0 failed, in 14 min
+0 s, beside two slice trials.
