@@ -368,8 +368,8 @@ if {$unguided} {
 
 # HELD ROUTE
 # Each try runs flow/held_route.tcl in a session of its own, from the database that the try before
-# wrote: the router keeps its own copy of the design from one route to the next within a session, and
-# nets held in one route then stopped it in the next (DRT-0218). The first try routes the nets that
+# wrote: the router's state carries over from one route to the next within a session, and nets held
+# in one route then stopped it in the next (DRT-0218). The first try routes the nets that
 # changed, the nets beside moved cells and the nets in the input's markers; each later try the nets in
 # the markers that the try before left, held or not. A pin without an access point (DRT-1231) adds the
 # nets on its cell, so that the held wires about it come free, and the try runs again, up to three

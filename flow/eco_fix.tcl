@@ -253,9 +253,9 @@ foreach margin {0.5 1.0 2.0} {
     break
   }
   incr routes
-  # Each trial runs flow/held_route.tcl in a session of its own, from the input database: the router
-  # keeps its own copy of the design from one route to the next within a session, and nets held in
-  # one trial then stopped it in the next (DRT-0218).
+  # Each trial runs flow/held_route.tcl in a session of its own, from the input database: the router's
+  # state carries over from one route to the next within a session, and nets held in one trial then
+  # stopped it in the next (DRT-0218).
   set names_file $build_dir/${stage}_trial_$routes.nets
   set channel [open $names_file w]
   puts $channel [join [dict keys $routed] "\n"]

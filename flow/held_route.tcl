@@ -6,15 +6,14 @@ source flow/hold.tcl
 # clock net with a wire is held as fixed special wires (flow/hold.tcl). The router's markers go to
 # HELD_DRC; ROUTE_PASSES caps its passes.
 #
-# Each route runs in a session of its own because the router keeps its own copy of the design from one
+# Each route runs in a session of its own because the router's state carries over from one
 # detailed_route to the next within a session: nets held in one route and routed in the next then
 # stopped it with DRT-0218 ("Guide is not connected to design") after warnings that their pins lay
 # outside their guides, and the same route in a new session read from the written database ended
 # normally (runs/held-route.rst).
 #
-# The router rewrites the guides of the nets that it routes, so every net's guides as they come in are
-# kept and made again before the database is written: the next route then starts from the global
-# route's guides. A new guide goes first in its net's list, so kept guides are made again from the
+# Every net's guides as they come in are kept and made again before the database is written, so that
+# nothing that the router leaves in the guides of the nets that it routes reaches the next route. A new guide goes first in its net's list, so kept guides are made again from the
 # last, which keeps the net's order.
 set ::clock_tree_built 1
 read_db $::env(HELD_INPUT)

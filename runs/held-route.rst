@@ -51,12 +51,12 @@ N's routed slice (three threads) settled it:
 - the same, with the database written after the first route and the second route run in a new
   session from it: both routes ended normally, the second with 0 markers.
 
-The router keeps its own copy of the design from one ``detailed_route`` to the next within a session.
-Since d2916b1 each held route runs ``flow/held_route.tcl`` in a session of its own: the first ECO
+So the router's state carries over from one ``detailed_route`` to the next within a session (read
+from this probe; the router's source was not read for it). Since d2916b1 each held route runs ``flow/held_route.tcl`` in a session of its own: the first ECO
 round's held mode runs one session a try, each from the database that the try before wrote, and the
 route repair stage one session a trial, each from its input. That script also makes every net's
-guides again as they came in before it writes its database, since the router rewrites the guides of
-the nets that it routes.
+guides again as they came in before it writes its database, so that nothing that the router leaves in
+the guides of the nets that it routes reaches the next route.
 
 Trial slice N-held: the first ECO round in held mode on the routed slice
 ------------------------------------------------------------------------

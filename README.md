@@ -111,8 +111,8 @@ Closed:
 - Held routes (`flow/hold.tcl`, `flow/held_route.tcl`; 64a20ea and d2916b1): a detailed route of some
   nets while every other net is held as fixed special wires of its own and gets its own wire back
   afterwards, which the router cannot rip up. Each such route runs in a session of its own, since the
-  router keeps its copy of the design between routes in one session; the block's stored access points
-  come off first, and every net gets its guides back as they came in. On the slice the first ECO
+  router's state carries over between routes in one session; the block's stored access points come
+  off first, and every net gets its guides back as they came in. On the slice the first ECO
   round in held mode routed its 98 changed nets to 0 markers in 18 min 56 s on four threads, against
   6,164 s on twelve for the full route (trial slice N-held), and on a slice with 59 markers made on
   purpose it routed the 24 nets in them with the changed nets to 0 markers in one try (trial slice
