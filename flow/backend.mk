@@ -22,14 +22,15 @@ asap7_dir := $(FLOW_HOME)/platforms/asap7
 opl_slice_ROUTE := $(opl_slice_PLACE) ROUTE_SLACK_LIMIT_PS=50
 
 # The ECO stages repair the extracted timing of the routed database (flow/eco.tcl). The first may add
-# cells and then routes in held mode (below, at the top's settings): the nets that changed, the nets
-# beside moved cells and the nets in the route's markers, with every other net held as fixed wires. The
-# second swaps thresholds only, on the first one's extracted result. ECO_REPAIR=0 passes the database on
-# unchanged, with its misses reported. The slice's round routed every net again from its guides until
-# run slice N (6,164 s on twelve threads); held, the same round on run slice N's route took 19 minutes
-# and left the second round 14 ps more setup slack (trial slice N-held, runs/held-route.rst).
+# cells and then routes the slice again in detail from its guides; the second swaps thresholds only, on
+# the first one's extracted result. ECO_REPAIR=0 passes the database on unchanged, with its misses
+# reported. The slice's round in held mode (below, at the top's settings) took 449 s on twelve threads
+# against 6,164 s for the full route, and the router counted 0 markers; but sign-off's routing and DRC
+# checks then found 19 corner-spacing markers on M2 and M3, each between a routed net and a held one
+# (run slice O, runs/slice-O.rst). The router does not see a corner of its new wires against a held
+# net's wires, so the slice keeps the full route.
 ECO_REPAIR ?= 1
-opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=held ROUTE_PASSES=10
+opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.
 # ROUTE_PASSES=16 is the top's default cap; the first detailed route takes three passes and each try of

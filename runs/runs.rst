@@ -540,6 +540,15 @@ placed core.
      - 0 (global route)
      - 35,450 violations after the first pass, as run top 27
      - run top 27's figures at every stage to the global route
+   * - slice O
+     - opl_slice, 3017ac5 RTL, on a clean build folder of a new machine; flow of 5b0046a, the first ECO round in held mode (``runs/slice-O.rst``)
+     - synthesis to GDS, views, hand-off views; ``signoff`` whole: SIGNOFF FAIL (26 passed; routing and drc failed)
+     - +5.5 (sign-off, SS)
+     - 0
+     - +10.9 (sign-off, FF)
+     - 0
+     - 0 violations after the route and after the held route by the router's count; sign-off: 19 corner-spacing markers (routing), 5 in the DRC deck's windows
+     - 45,506 cells; every stage figure of slice N to the route; route 4,285 s, held ECO 449 s
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -191,18 +191,21 @@ Markers that the first round's route leaves go on with the database to `signoff`
 
 | Round | Stage, command | What it changes |
 |---|---|---|
-| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). Both levels then route in held mode: the changed nets, the nets beside moved cells and the nets in the first route's markers are routed, while every other net is held as fixed special wires (`flow/hold.tcl`) and keeps its wire; nets in markers that a try leaves are routed in the next, up to five tries of ten passes |
+| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). The slice then takes every signal and clock wire off and routes again in detail from its guides. The top routes in held mode: the changed nets, the nets beside moved cells and the nets in the first route's markers are routed, while every other net is held as fixed special wires (`flow/hold.tcl`) and keeps its wire; nets in markers that a try leaves are routed in the next, up to five tries of ten passes |
 | Second | `6_2_eco`, `make LEVEL-eco_vt` (`flow/vt_swap.tcl`) | Threshold swaps only, on the first round's extraction. No cell is added or moved and no wire changes |
 | Third | `6_3_eco`, `make LEVEL-eco_trim` (`flow/eco_trim.tcl`) | Flavour steps of the flops and clock buffers on the paths that are left, so no wire changes. A clock-buffer step stays only while every port register is within 43.45 ps of the registers' mean clock arrival at both corners. A database without misses goes on unchanged |
 
 The final stage reads the third round's database.
 
-The slice's first round routed every net again from its guides until run slice N. The held mode
-replaced that at the slice after two trials (`runs/held-route.rst`): the round routed its 98 changed
-nets to 0 markers in 18 min 56 s on four threads, where the slice's full route takes 6,164 s on
-twelve, and the second round read setup +0.9 ps against -13.2 ps after the full route (trial slice
-N-held); with 59 markers made on purpose in its input it ended with 0 markers as well (trial slice
-N-held2). It has not run on the top.
+The held mode ran on the slice in two trials and in one build (`runs/held-route.rst`,
+`runs/slice-O.rst`). In trial slice N-held the round routed its 98 changed nets to 0 markers in 18 min
+56 s on four threads, where the slice's full route takes 6,164 s on twelve, and the second round read
+setup +0.9 ps against -13.2 ps after the full route; with 59 markers made on purpose in its input it
+ended with 0 markers as well (trial slice N-held2). Run slice O built the slice with it: the router
+counted 0 markers, but `signoff`'s routing and DRC checks found 19 corner-spacing markers on M2 and M3,
+each between a net that the round routed and a held net. The router does not see those corners
+against held wires, so the slice's round routes in full again, and the held mode is a known weakness
+of the top's first round (see "Status"). It has not run on the top.
 
 `ECO_ROUTE=incremental` in `flow/eco.tcl` takes off only the wires of nets that changed and routes
 those in the routed block while the other nets keep regular wires, which the router rips up about
