@@ -115,4 +115,25 @@ if {$listed != $markers} {
 }
 # The database is written ahead of any extraction, which would drop the router's patches.
 write_db $::env(HELD_OUTPUT)
-puts "HELD ROUTE: $markers markers"
+
+# PATCHES AGAINST HELD WIRES
+# The router takes its min-area patches and a held net's special boxes both as fixed shapes and judges
+# no corner spacing between two fixed shapes, so that a patch of a routed net can end too close to a
+# held net's corner while the router counts no marker (run slice O, runs/slice-O.rst). With every net
+# back on its own regular wire, flow/held_check.tcl has the router's checker judge the patches of the
+# routed nets, in a session of its own: in this one the checker reads the router's own copy of the
+# block, held nets and all, and found none of them. Its markers are listed with the router's and
+# counted with them, so that the next try routes the nets in them.
+set log [file rootname $::env(HELD_OUTPUT)]_check.log
+if {[catch {exec env HELD_CHECK_DB=$::env(HELD_OUTPUT) HELD_NETS=$::env(HELD_NETS) HELD_DRC=$drc_report \
+    openroad -exit -no_init flow/held_check.tcl > $log 2>@1} message]} {
+  error "HELD ROUTE: the check of the patches stopped ([file tail $log]): $message"
+}
+set channel [open $log]
+set text [read $channel]
+close $channel
+if {![regexp -line {^HELD CHECK: (\d+) markers at patches against held wires.*$} $text line found]} {
+  error "HELD ROUTE: the check of the patches wrote no count ([file tail $log])"
+}
+puts $line
+puts "HELD ROUTE: [expr {$markers + $found}] markers"
