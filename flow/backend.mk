@@ -97,18 +97,18 @@ $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/6_1_fix.odb: NUM_
 # ROUTE
 # Global route and its repair, then detailed route, each with its own checkpoint.
 $$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/5_cts.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/groute.tcl $$(filter-out flow/groute.tcl,$$($(1)_GROUTE_TCL)) constraints/$(1).sdc $$($(1)_DIR)/5_cts.odb,$$($(1)_ROUTE))
+	$$(call content_stamp,flow/common.tcl flow/groute.tcl $$(filter-out flow/groute.tcl,$$($(1)_GROUTE_TCL)) constraints/$(1).sdc $$($(1)_VIEWS) $$($(1)_DIR)/5_cts.odb,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_groute.odb: $$($(1)_DIR)/stamps/groute
 	$$(call run_stage,$(1),groute,$$($(1)_ROUTE),$(OPENROAD) -exit -no_init $$($(1)_GROUTE_TCL))
 
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/6_groute.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/route.tcl $$($(1)_DIR)/6_groute.odb,$$($(1)_DROUTE))
+	$$(call content_stamp,flow/common.tcl flow/route.tcl $$($(1)_VIEWS) $$($(1)_DIR)/6_groute.odb,$$($(1)_DROUTE))
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/stamps/route
 	$$(call run_stage,$(1),route,$$($(1)_DROUTE),$(OPENROAD) -exit -no_init flow/route.tcl)
 
 # ECO
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/6_route.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/hold.tcl flow/held_route.tcl flow/held_check.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_route.odb,$$($(1)_ECO))
+	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/hold.tcl flow/held_route.tcl flow/held_check.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_VIEWS) $$($(1)_DIR)/6_route.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$(call run_stage,$(1),eco_extract,EXTRACT_DB=$$($(1)_DIR)/6_route.odb EXTRACT_SPEF=$$($(1)_DIR)/6_route.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
 	$$(call run_stage,$(1),eco,$$($(1)_ECO) ECO_STAGE=6_1_eco ECO_LOG=$$($(1)_DIR)/logs/eco.log ECO_INPUT=$$($(1)_DIR)/6_route.odb ECO_SPEF=$$($(1)_DIR)/6_route.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
@@ -120,25 +120,25 @@ $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 # own held tries. Its trial on the routed slice (make eco_fix-trial) passes with held nets, one session
 # a trial (runs/held-route.rst).
 $$($(1)_DIR)/stamps/eco_fix: $$($(1)_DIR)/6_1_eco.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/eco_fix.tcl flow/hold.tcl flow/held_route.tcl flow/held_check.tcl $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/reports/6_1_eco_drc.rpt,$$($(1)_ROUTE))
+	$$(call content_stamp,flow/common.tcl flow/eco_fix.tcl flow/hold.tcl flow/held_route.tcl flow/held_check.tcl $$($(1)_VIEWS) $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/reports/6_1_eco_drc.rpt,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_1_fix.odb: $$($(1)_DIR)/stamps/eco_fix
 	$$(call run_stage,$(1),eco_fix,$$($(1)_ROUTE) FIX_STAGE=6_1_fix FIX_LOG=$$($(1)_DIR)/logs/eco_fix.log FIX_INPUT=$$($(1)_DIR)/6_1_eco.odb FIX_DRC=$$($(1)_DIR)/reports/6_1_eco_drc.rpt FIX_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco_fix.tcl)
 
 $$($(1)_DIR)/stamps/eco_vt: $$($(1)_DIR)/6_1_eco.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/hold.tcl flow/held_route.tcl flow/held_check.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_1_eco.odb,$$($(1)_ECO))
+	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/hold.tcl flow/held_route.tcl flow/held_check.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_VIEWS) $$($(1)_DIR)/6_1_eco.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_2_eco.odb: $$($(1)_DIR)/stamps/eco_vt
 	$$(call run_stage,$(1),eco_vt_extract,EXTRACT_DB=$$($(1)_DIR)/6_1_eco.odb EXTRACT_SPEF=$$($(1)_DIR)/6_1_eco.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
 	$$(call run_stage,$(1),eco_vt,$$($(1)_ECO) ECO_ROUTE=none ECO_STAGE=6_2_eco ECO_LOG=$$($(1)_DIR)/logs/eco_vt.log ECO_INPUT=$$($(1)_DIR)/6_1_eco.odb ECO_SPEF=$$($(1)_DIR)/6_1_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $$($(1)_DIR)/stamps/eco_trim: $$($(1)_DIR)/6_2_eco.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco_trim.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_DIR)/6_2_eco.odb,$$($(1)_ECO))
+	$$(call content_stamp,flow/common.tcl flow/extract.tcl flow/eco_trim.tcl flow/vt_swap.tcl constraints/$(1).sdc $$($(1)_VIEWS) $$($(1)_DIR)/6_2_eco.odb,$$($(1)_ECO))
 $$($(1)_DIR)/6_3_eco.odb: $$($(1)_DIR)/stamps/eco_trim
 	$$(call run_stage,$(1),eco_trim_extract,EXTRACT_DB=$$($(1)_DIR)/6_2_eco.odb EXTRACT_SPEF=$$($(1)_DIR)/6_2_eco.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
 	$$(call run_stage,$(1),eco_trim,$$($(1)_ECO) ECO_STAGE=6_3_eco ECO_INPUT=$$($(1)_DIR)/6_2_eco.odb ECO_SPEF=$$($(1)_DIR)/6_2_eco.spef ECO_OUTPUT=$$@,$(OPENROAD) -exit -no_init flow/eco_trim.tcl)
 
 # FINISH
 $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/$$($(1)_FINISH_STAGE).odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/finish.tcl constraints/$(1).sdc $$($(1)_DIR)/$$($(1)_FINISH_STAGE).odb,$$($(1)_ROUTE))
+	$$(call content_stamp,flow/common.tcl flow/finish.tcl constraints/$(1).sdc $$($(1)_VIEWS) $$($(1)_DIR)/$$($(1)_FINISH_STAGE).odb,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.v &: $$($(1)_DIR)/stamps/final
 	$$(call run_stage,$(1),final,$$($(1)_ROUTE) FINISH_DB=$$($(1)_DIR)/$$($(1)_FINISH_STAGE).odb,$(OPENROAD) -exit -no_init flow/finish.tcl)
 

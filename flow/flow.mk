@@ -54,7 +54,9 @@ SLICE_VIEW_TREE := $(if $(filter 4_place,$(SLICE_VIEW_STAGE)),0,1)
 SLICE_VIEW_SPEF := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),VIEW_SPEF=$(FLOW_BUILD)/opl_slice/6_final_slow.spef)
 
 # CONTENT STAMPS
-# A stamp holds the hash of a stage's input files and settings. It is rewritten only when that hash
+# A stamp holds the hash of a stage's input files and settings. The top's stages from the floorplan on
+# read the slice's views, so each of their stamps hashes them: with only the floorplan's doing so, a
+# floorplan that came out the same on new views let the top's placement stand on the old ones. It is rewritten only when that hash
 # changes, so its time stamp moves with the content and not with the files' dates. The new hash goes to
 # a file named by the shell's process number: two makes that check one stamp together each write their
 # own, where a shared name had one make's mv find the other's file gone (runs/slice-J.rst, "Stage race").
@@ -92,22 +94,22 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 	$$(call run_stage,$(1),floorplan,$$($(1)_FLOORPLAN),$(OPENROAD) -exit -no_init flow/floorplan.tcl)
 
 $$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/2_floorplan.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/pdn.tcl $$(if $$(filter opl_top,$(1)),flow/bump_array.tcl) $$($(1)_DIR)/2_floorplan.odb,$$($(1)_PDN))
+	$$(call content_stamp,flow/common.tcl flow/pdn.tcl $$(if $$(filter opl_top,$(1)),flow/bump_array.tcl) $$($(1)_VIEWS) $$($(1)_DIR)/2_floorplan.odb,$$($(1)_PDN))
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/stamps/pdn
 	$$(call run_stage,$(1),pdn,$$($(1)_PDN),$(OPENROAD) -exit -no_init flow/pdn.tcl)
 
 $$($(1)_DIR)/stamps/scan: $$($(1)_DIR)/3_pdn.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/scan.tcl $$($(1)_DIR)/3_pdn.odb,$$($(1)_SCAN))
+	$$(call content_stamp,flow/common.tcl flow/scan.tcl $$($(1)_VIEWS) $$($(1)_DIR)/3_pdn.odb,$$($(1)_SCAN))
 $$($(1)_DIR)/3_1_scan.odb: $$($(1)_DIR)/stamps/scan
 	$$(call run_stage,$(1),scan,$$($(1)_SCAN),$(OPENROAD) -exit -no_init flow/scan.tcl)
 
 $$($(1)_DIR)/stamps/place: $$($(1)_DIR)/3_1_scan.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/checks.tcl flow/place.tcl $$($(1)_SDC) $$($(1)_DIR)/3_1_scan.odb,$$($(1)_PLACE))
+	$$(call content_stamp,flow/common.tcl flow/checks.tcl flow/place.tcl $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_DIR)/3_1_scan.odb,$$($(1)_PLACE))
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/stamps/place
 	$$(call run_stage,$(1),place,SDC_FILE=$$($(1)_SDC) $$($(1)_PLACE),$(OPENROAD) -exit -no_init flow/place.tcl)
 
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/4_place.odb flow-force
-	$$(call content_stamp,flow/common.tcl flow/cts.tcl flow/hold_cells.tcl constraints/$(1).sdc $$($(1)_DIR)/4_place.odb,$$($(1)_PLACE))
+	$$(call content_stamp,flow/common.tcl flow/cts.tcl flow/hold_cells.tcl constraints/$(1).sdc $$($(1)_VIEWS) $$($(1)_DIR)/4_place.odb,$$($(1)_PLACE))
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run_stage,$(1),cts,$$($(1)_PLACE),$(OPENROAD) -exit -no_init flow/cts.tcl)
 
