@@ -33,9 +33,9 @@ ECO_REPAIR ?= 1
 opl_slice_ECO := $(opl_slice_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all
 # The top's first route starts from -96 ps at the tree stage, on a counter path of bank 5 and the egress
 # port wires, so that the level has a routed database to read; its limit comes back to 50 once those close.
-# ROUTE_PASSES=16 is the top's default cap; the first detailed route takes three passes and each try of
-# the first ECO round's held route ten (below), and markers that the round leaves go on with the database
-# to sign-off's routing check. Run top 16 took 28, 40, 32 and 20 minutes for its first four passes at
+# ROUTE_PASSES=16 is the top's default cap, which the first ECO round's route takes; the first detailed
+# route takes three passes (below), and markers that the round leaves go on with the database to
+# sign-off's routing check. Run top 16 took 28, 40, 32 and 20 minutes for its first four passes at
 # twelve threads and then 5, 4, 3 and 3 minutes for passes five to eight, on 608 to 136 markers.
 # The global route's settings for the top (flow/groute.tcl): padding in the squares of densest pins, the
 # clock ports three tracks clear of other pins, a 30% slew margin, and delay cells to 12 ps of hold.
@@ -45,21 +45,24 @@ opl_top_ROUTE := $(opl_top_PLACE) ROUTE_SLACK_LIMIT_PS=100 ROUTE_PASSES=16 PIN_D
 # that it ends within the working session that starts it: in run top 27, on fourteen threads, pin access
 # and passes 0 to 2 took about 2 h 50 min (35,450, 7,617 and 6,166 violations), pass 3 another 40
 # minutes (621), and passes 4 to 7 another 45 (91), after which the router's "guides tiles" passes ran
-# on one thread (pass 8: 53 min for 91 to 48). Its markers go to the first ECO round, which routes the
-# nets in them again with every other net held (below); the first route serves that round's
-# extraction and repair.
+# on one thread (pass 8: 53 min for 91 to 48). The first ECO round routes every net again from the
+# guides (below), so the first route serves that round's extraction and repair, and its markers do
+# not reach the round's result.
 opl_slice_DROUTE := $(opl_slice_ROUTE)
 opl_top_DROUTE := $(opl_top_ROUTE) ROUTE_PASSES=3
 # The top's first ECO stage adds buffers and delay cells (30 ps of hold on paths from the stream ports
-# and the slices' outputs) and then routes in held mode (ECO_ROUTE=held, flow/eco.tcl): the nets that
-# changed, the nets beside moved cells and the nets in the first route's markers are routed again, while
-# every other net is held as fixed special wires (flow/hold.tcl) and keeps its wire. Nets in the
-# markers that a try leaves are routed in the next, up to five tries of at most ten passes each. A full
-# route from the guides, as the slice's round makes, would take as long as the first route; the
-# incremental mode, which keeps the other nets' wires as ordinary wires, did not route clean (runs top
-# 19 and 21), since the router rips those up about the nets that it routes. Markers that the last try
-# leaves go on with the database to sign-off's routing check.
-opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=held ECO_PORT_HOLD_MARGIN_PS=30 ROUTE_PASSES=10
+# and the slices' outputs) and then routes the top again in detail from its guides, as the slice's
+# round does; that route starts afresh, so the first route's markers do not carry over. The held mode
+# (ECO_ROUTE=held, flow/hold.tcl, flow/held_route.tcl) routed only the changed nets and the nets in
+# markers while every other net was held as fixed special wires, but the router judges no corner
+# spacing between its min-area patches and held wires, both fixed shapes to it: on the slice the held
+# round counted 0 markers where sign-off found 19 (run slice O), and with the patches checked after
+# each try (flow/held_check.tcl) 5 were still left after five tries (trial slice O-check,
+# runs/slice-O.rst). It stays in the tree and no level selects it. The incremental mode, which keeps
+# the other nets' wires as ordinary wires, did not route clean (runs top 19 and 21), since the router
+# rips those up about the nets that it routes. Markers that the full route leaves go on with the
+# database to sign-off's routing check.
+opl_top_ECO := $(opl_top_ROUTE) ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE=all ECO_PORT_HOLD_MARGIN_PS=30
 # The full route moves the clock wires too, and run top 20 left two scan hold paths and a few setup paths
 # after it. A third round (6_3_eco, make LEVEL-eco_trim, flow/eco_trim.tcl) changes the flavour of flops
 # and clock buffers on those paths only, so that no wire changes. An incremental route of repaired nets
@@ -116,9 +119,10 @@ $$($(1)_DIR)/6_1_eco.odb: $$($(1)_DIR)/stamps/eco
 # ROUTE REPAIR, OUTSIDE THE CHAIN
 # make LEVEL-eco_fix routes again, in the routed level, the nets about the markers that the first
 # round's route left (flow/eco_fix.tcl), from the round's database and marker report, with every other
-# net held. No stage reads its database: the top's first ECO round routes the nets in markers in its
-# own held tries. Its trial on the routed slice (make eco_fix-trial) passes with held nets, one session
-# a trial (runs/held-route.rst).
+# net held. No stage reads its database. Its trial on the routed slice (make eco_fix-trial) passed at
+# d2916b1 by the router's count (runs/held-route.rst); no sign-off check read it, and held routes leave
+# corner-spacing markers that the router does not count (runs/slice-O.rst), which each of its routes
+# now checks at the patches (flow/held_check.tcl).
 $$($(1)_DIR)/stamps/eco_fix: $$($(1)_DIR)/6_1_eco.odb flow-force
 	$$(call content_stamp,flow/common.tcl flow/eco_fix.tcl flow/hold.tcl flow/held_route.tcl flow/held_check.tcl $$($(1)_VIEWS) $$($(1)_DIR)/6_1_eco.odb $$($(1)_DIR)/reports/6_1_eco_drc.rpt,$$($(1)_ROUTE))
 $$($(1)_DIR)/6_1_fix.odb: $$($(1)_DIR)/stamps/eco_fix

@@ -549,6 +549,33 @@ placed core.
      - 0
      - 0 violations after the route and after the held route by the router's count; sign-off: 19 corner-spacing markers (routing), 5 in the DRC deck's windows
      - 45,506 cells; every stage figure of slice N to the route; route 4,285 s, held ECO 449 s
+   * - slice P
+     - opl_slice, 3017ac5 RTL, run slice O's routed slice; first ECO round in full again (f2aad77) and the later stages (``runs/slice-P.rst``)
+     - synthesis to GDS, views, hand-off views; ``signoff`` whole: SIGNOFF PASS (28 passed, the record check among them)
+     - +1.6 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0 violations after the route and after the ECO route; routing, DRC and LVS pass
+     - 45,506 cells; every stage figure of slices K and N; ECO 4,523 s
+   * - trial slice O-check
+     - opl_slice, run slice O's routed slice; first ECO round in held mode with the patch check of 20b1c08, three threads, scratch build folder (``runs/slice-O.rst``)
+     - first ECO round; ``signoff --only routing`` on its database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stage's count after five tries: 18, 15, 7, 2, 1 markers; sign-off: 5 corner-spacing markers
+     - 98, 25, 21, 8 and 2 nets routed; 3,659 s
+   * - top 31
+     - opl_top, 6a208a7 RTL, on run slice P's views; flow of 80183d2 from the power grid (synthesis and floorplan of this machine's first try on run slice O's views, the same floorplan), eight threads
+     - global route running at the landing of the next commit; not routed
+     - -3.5 (placement); -103.4 (tree, before repair)
+     - -16.6 (placement)
+     - n/a
+     - n/a
+     - n/a
+     - run top 30's figures so far
 
 Worst slacks in the tree and route rows are over both corners, SS and FF, as the stage reports give
 them. The slice C rows ran on the placement of the 173.1 x 124.7 um slice, before the slice took the

@@ -58,6 +58,51 @@ the same box of the first route's database), but also 30 markers in that box of 
 database, which sign-off passes, so a box check of the router's is not a count on its own.
 
 The slice's first round therefore routes in full again (the flow after 5b0046a), and the slice is
-built again from its routed database as run slice P. The held mode stays the top's first round, with
-this weakness listed in the README: on the top it would leave such markers about every net that it
-routes, and ``signoff``'s routing and DRC checks would fail on them.
+built again from its routed database as run slice P (``runs/slice-P.rst``).
+
+Why the router does not see them
+--------------------------------
+
+The router's checker, run on a 3 x 3 um box about the first of those markers in run slice O's round
+database, lists it with every net on its regular wire, and does not list it once ``_02587_`` alone is
+held as special boxes (``flow/hold.tcl``); holding it as boxes without marking the net special gave
+the same. Of the 19 markers, 18 lie within 40 nm of a min-area patch of the routed net. The router
+takes both its patches and a held net's boxes as fixed shapes and judges no corner spacing between two
+fixed shapes; with the held net on a regular wire the patch's corner is judged. (This reading rests on
+the probes; the checker's public source skips a corner-spacing pair of two fixed shapes, but the
+router itself was not traced, and that patches count as fixed is inferred from the probes.)
+
+Trial slice O-check: the patches checked after each held try
+------------------------------------------------------------
+
+``flow/held_check.tcl`` (20b1c08) runs after each held route in a session of its own, reads the
+route's database with every net on its regular wire, and has the router's checker judge boxes of 40 um
+about the routed nets' patches; a marker that names a patch's net within 40 nm of that patch is added
+to the try's markers, so that the next try routes both of its nets. Run in the route's own session,
+after the route, the checker found none of the 18: it reads the router's own copy of the block, with
+the held nets still held.
+
+- On run slice O's round database (98 routed nets, 365 patches, 8 boxes): 18 markers, the 18 at
+  patches that sign-off listed (190 s, three threads). On run slice O's first route database (the
+  one that run slice P starts from), for the same nets where they exist there: 0.
+- The first ECO round in held mode with the check, from run slice O's routed slice, in a scratch build
+  folder, three threads (``make FLOW_BUILD=... opl_slice-eco`` with ``ECO_ROUTE=held ROUTE_PASSES=10``
+  on the command line), 3,659 s::
+
+      try 1: 98 nets, router 166, 21, 7, 0 violations; check 18 markers
+      try 2: 25 nets, router 173, 9, 2, 0; check 15
+      try 3: 21 nets, router 113, 21, 14, 0; check 7
+      try 4: 8 nets, router 35, 2, 2, 0; check 2
+      try 5: 2 nets, router 33, 7, 2, 0; check 1
+      ECO DETAILED ROUTE: 1 markers
+
+- ``signoff run signoff/opl_slice.toml --only routing`` on that database (own ``--out``): 5
+  corner-spacing markers (1 on M2, 4 on M3): the one that the check left, the one marker of run slice O
+  that lay at no patch, and three others that the check had not listed.
+
+The check finds the markers at patches and the tries bring them down, but the nets that a try
+routes are rerouted whole, clock nets among them, and meet other held nets; markers that lie at no
+patch are not found at all. The held mode therefore stays out of both levels' chains: the top's first
+round routes every net again from its guides, as the slice's does. ``flow/hold.tcl``,
+``flow/held_route.tcl`` and ``flow/held_check.tcl`` stay in the tree and run in the route repair stage
+(``make LEVEL-eco_fix``, outside the chain) and with ``ECO_ROUTE=held``, which no level selects.

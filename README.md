@@ -12,21 +12,24 @@ budget top (`opl_top`) with the window store and the solver, in ASAP7 at 1.125 G
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
-- **Slice.** Signed off. Run slice N built it again from synthesis on a clean build folder, through
-  `make signoff` (the flow of 4cce074; the record gives its differences), with every stage figure of
-  run slice K. Its whole `signoff` run gives `SIGNOFF PASS` in both modes, with 28 checks passed, the
-  record check among them (`runs/route-repair.rst`; run slice K, `runs/slice-K.rst`, gave the same).
-  The stamps of its ECO rounds changed at 64a20ea and d2916b1 (`flow/hold.tcl` and
-  `flow/held_route.tcl` joined them; the slice's rounds still route in full), so a clean build runs
-  them again; run top 30 kept run slice N's databases.
+- **Slice.** Signed off. On this machine, whose build folder started empty, run slice O built it from
+  synthesis with the first ECO round in held mode (5b0046a); the router counted 0 markers, but
+  `signoff` failed its routing and DRC checks on 19 corner-spacing markers between the nets that the
+  round routed and nets that it held (`runs/slice-O.rst`). The slice's round routes in full again
+  (f2aad77), and run slice P took run slice O's routed slice through it, with every stage figure of
+  runs slice K and N. Its whole `signoff` run gives `SIGNOFF PASS` in both modes, with 28 checks
+  passed, the record check among them (`runs/slice-P.rst`). The stamps of its ECO rounds hash flow
+  files changed since (`flow/held_route.tcl`, `flow/held_check.tcl`), so a clean build runs the rounds
+  again, with the same code path; run top 31 kept run slice P's databases (`make -o`).
 - **Top of the current RTL.** The top's RTL changed at 6a208a7 (the reload after a core reset, see
-  "RTL freeze"). No top of that RTL has a finished layout. Run top 30 built it from synthesis on run
-  slice N's views with the flow of 64a20ea through the global route, with run top 27's figures at
-  every stage (global route: setup -13.6 ps, hold +12.0 ps, no overflow). Its detailed route, capped
-  at three passes (62e2cac), was ended in its second pass by the machine's out-of-memory killer, since
-  two trials had been started beside it, and wrote no database. The detailed route, the first ECO
-  round (in held mode, below), the later rounds, the final stage, the hand-off views with the func and
-  shift SDCs, the whole `signoff` run and the own checks have not run (`runs/held-route.rst`).
+  "RTL freeze"). No top of that RTL has a finished layout. Run top 31 builds it on run slice P's views
+  on this machine (synthesis, then the power grid on, since 80183d2 made every stage after the
+  floorplan hash the slice's views). At this commit it stands in its global route, with run top 30's
+  figures at placement (-3.5 ps) and at the tree's build (-103.4 ps before repair); run top 30 reached
+  setup -13.6 ps and hold +12.0 ps at the global route with no overflow. The detailed route (three
+  passes, about three hours on fourteen threads), the first ECO round (a full route again from the
+  guides, see "ECO stages"), the later rounds, the final stage, the hand-off views with the func and
+  shift SDCs, the whole `signoff` run and the own checks have not run on this RTL.
 - **Whole run of 6fc551b.** A whole `make signoff` of 6fc551b from a clean checkout, run on two other
   machines (their logs are not in the repository), reached the top's first ECO round, whose full route
   left 7 markers; the stage stopped on them and neither level was signed off. Since 4cce074 the make
@@ -45,7 +48,7 @@ The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff` command
 
 ## Targets and results
 
-Slice figures are those of the signed-off slice (runs slice I to K and N give the same figures). Top figures
+Slice figures are those of the signed-off slice (runs slice I to K, N and P give the same figures). Top figures
 are those of run top 24's whole `signoff` run, on the RTL before 6a208a7, unless a row says otherwise.
 The run records in `runs/` give the reports behind each figure. "Estimate" marks a figure that rests on
 unextracted wires or on the SRAM's typical-only model.
@@ -71,7 +74,7 @@ unextracted wires or on the SRAM's typical-only model.
 | Coverage | 90% lines and branches | 100% | 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 27 of 30, 18 of 20 (26 of 30, 18 of 20 on the RTL of 6a208a7) | `signoff` |
 | Flat timing | every mode and corner met across both levels | | **missed**, func FF hold -4.8 ps at 4 endpoints | `checks/flat_timing.tcl` |
-| Sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS`, 28 passed (runs slice K and N) | **SIGNOFF OPEN**, 27 passed, size and electrical open | `signoff` whole |
+| Sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PASS`, 28 passed (runs slice K, N and P) | **SIGNOFF OPEN**, 27 passed, size and electrical open | `signoff` whole |
 
 The top's size is dominated by the solver (53% of the cells, its 16 lanes 27%; `runs/top-size.rst`).
 An 8-lane build would save about 12,600 cells and still miss, and reaching 54,000 needs a different
@@ -92,8 +95,8 @@ Closed:
   of the reload. It fails on the RTL before 6a208a7 and passes at 16 and 8 lanes.
 - Constraints by mode (`func`, `shift`), the flow from synthesis to GDS with content-stamped
   checkpoints, the floorplans of both levels, scan insertion, and CI.
-- The slice, signed off (runs slice K and N), and rebuilt from the committed files on each new machine
-  with the same stage figures (runs slice J, K and N).
+- The slice, signed off (runs slice K, N and P), and rebuilt from the committed files on each new
+  machine with the same stage figures (runs slice J, K, N and P).
 - Hand-off views per level (`make handoff`): LEF, Liberty per corner each in a session of its own,
   GDS, netlist, SPEF, and one SDC per mode written with both corners' extracted parasitics loaded, so
   that the port budgets count from the register that sign-off picks. Proved on the slice (run slice
@@ -108,15 +111,8 @@ Closed:
   changes no output (`runs/mutants-survivors.rst`).
 - The top's clock-domain crossings are listed for `signoff`, which passes them on the routed top.
 - Two makes that check one stamp together no longer share its temporary file (a2282b8).
-- Held routes (`flow/hold.tcl`, `flow/held_route.tcl`; 64a20ea and d2916b1): a detailed route of some
-  nets while every other net is held as fixed special wires of its own and gets its own wire back
-  afterwards, which the router cannot rip up. Each such route runs in a session of its own, since the
-  router's state carries over between routes in one session; the block's stored access points come
-  off first, and every net gets its guides back as they came in. On the slice the first ECO
-  round in held mode routed its 98 changed nets to 0 markers in 18 min 56 s on four threads, against
-  6,164 s on twelve for the full route (trial slice N-held), and on a slice with 59 markers made on
-  purpose it routed the 24 nets in them with the changed nets to 0 markers in one try (trial slice
-  N-held2, `runs/held-route.rst`). The top's first ECO round takes this mode.
+- The top's stages after the floorplan hash the slice's views into their stamps (80183d2), so that a
+  top is never placed or routed on views other than those of the slice that it is built on.
 - `make signoff` builds and signs off each level in turn, slice first, so that a top whose build
   fails leaves the slice's sign-off standing, and the target still fails (4cce074; run slice N, with
   the top's build replaced by a missing target).
@@ -131,22 +127,27 @@ Closed:
 
 Open:
 
-- The top of the current RTL has no finished layout (see "State"). From synthesis on the slice's
-  views, its stages to the global route take about two and a half hours here (run top 30: 8,632 s), and
-  its first detailed route, capped at three passes, about three hours on fourteen threads (run top 27's
-  pace), with some 30 GB of memory, so nothing large may run beside it. The route, the first ECO round
-  in held mode, the later rounds, the final stage, the hand-off views and the whole `signoff` run come
-  next; they need the build folder to be kept between working sessions.
-- The top's first ECO round in held mode has not run on the top. It routes the nets that changed and
-  the nets in the first route's markers (6,166 after three passes in run top 27) with every other
-  net held. Whether it ends with no marker, and in what time, is not known; on the slice it
-  routed 98 nets clean in four passes (trial slice N-held). Markers that it leaves are a miss in
-  `signoff`'s routing check, with their count.
-- The route repair stage (`make LEVEL-eco_fix`, `flow/eco_fix.tcl`) stays outside the chain, since the
-  top's first ECO round routes the nets in markers in its own tries. With held nets and one session a
-  trial it passes its trial (`make eco_fix-trial`, trial slice N-fix2: 59 markers made on purpose, 4
-  left after the first trial and 0 after the second, 53 minutes on four threads), where with the other
-  nets kept as regular wires it had turned them into 2,136 violations (trial slice N-fix).
+- The top of the current RTL has no finished layout (see "State"). The whole chain does not fit in
+  one working session here: the slice takes about three hours to its views (run slice O's stages to
+  the route, 5,561 s, and run slice P's first round and later stages, 5,054 s, at twelve route
+  threads), the top's stages to the global route about two and a half (run top 30: 8,632 s), its
+  first detailed route, capped at three passes, about three on fourteen threads with some 30 GB of
+  memory (run top 27's pace), and its first ECO round, a full route again, about as long as a route
+  of the top to its end (four to five hours in runs top 25 and 27). The top's routing is the cost: at
+  89% utilization after its global route (run top 30), its first route left 35,450 violations after
+  the first pass. A clean `make signoff` therefore needs the build folder to be kept between working
+  sessions, or a top that routes faster, which is not designed.
+- The held ECO route (`ECO_ROUTE=held`, `flow/hold.tcl`, `flow/held_route.tcl`) is not clean and no
+  level selects it. The router judges no corner spacing between its min-area patches and the held
+  wires: on the slice (run slice O) it counted 0 markers where `signoff` found 19. With the patches
+  checked after each try (`flow/held_check.tcl`), the tries took them from 18 to 1, but `signoff` still
+  found 5 (trial slice O-check, `runs/slice-O.rst`). The top's first ECO round routes in full instead.
+- The route repair stage (`make LEVEL-eco_fix`, `flow/eco_fix.tcl`) stays outside the chain. It routes
+  the nets about a route's markers with every other net held, one session a trial, and passed its
+  trial at d2916b1 (`make eco_fix-trial`, trial slice N-fix2: 59 markers made on purpose, 4 left after
+  the first trial and 0 after the second by the router's count, 53 minutes on four threads). No
+  `signoff` check read that trial's result, and the held route's blind spot above applies to it; since
+  20b1c08 each of its routes runs the patch check too, which has not run in the stage's trial.
 - The top's func and shift hand-off SDCs have not been written for the current RTL. They wait for its
   final stage.
 - Top size, 82,392 cells against 54,000 (`signoff/pending`, run top 24).
@@ -191,21 +192,20 @@ Markers that the first round's route leaves go on with the database to `signoff`
 
 | Round | Stage, command | What it changes |
 |---|---|---|
-| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). The slice then takes every signal and clock wire off and routes again in detail from its guides. The top routes in held mode: the changed nets, the nets beside moved cells and the nets in the first route's markers are routed, while every other net is held as fixed special wires (`flow/hold.tcl`) and keeps its wire; nets in markers that a try leaves are routed in the next, up to five tries of ten passes |
+| First | `6_1_eco`, `make LEVEL-eco` (`flow/eco.tcl`) | Threshold swaps, then buffers for slew and setup and delay cells for hold (at the top, 30 ps of hold on paths from the stream ports and the slices' outputs). Each level then takes every signal and clock wire off and routes again in detail from its guides (the top with its default cap of sixteen passes) |
 | Second | `6_2_eco`, `make LEVEL-eco_vt` (`flow/vt_swap.tcl`) | Threshold swaps only, on the first round's extraction. No cell is added or moved and no wire changes |
 | Third | `6_3_eco`, `make LEVEL-eco_trim` (`flow/eco_trim.tcl`) | Flavour steps of the flops and clock buffers on the paths that are left, so no wire changes. A clock-buffer step stays only while every port register is within 43.45 ps of the registers' mean clock arrival at both corners. A database without misses goes on unchanged |
 
 The final stage reads the third round's database.
 
-The held mode ran on the slice in two trials and in one build (`runs/held-route.rst`,
-`runs/slice-O.rst`). In trial slice N-held the round routed its 98 changed nets to 0 markers in 18 min
-56 s on four threads, where the slice's full route takes 6,164 s on twelve, and the second round read
-setup +0.9 ps against -13.2 ps after the full route; with 59 markers made on purpose in its input it
-ended with 0 markers as well (trial slice N-held2). Run slice O built the slice with it: the router
-counted 0 markers, but `signoff`'s routing and DRC checks found 19 corner-spacing markers on M2 and M3,
-each between a net that the round routed and a held net. The router does not see those corners
-against held wires, so the slice's round routes in full again, and the held mode is a known weakness
-of the top's first round (see "Status"). It has not run on the top.
+`ECO_ROUTE=held` in `flow/eco.tcl` routes only the changed nets, the nets beside moved cells and the
+nets in the input's markers, while every other net is held as fixed special wires (`flow/hold.tcl`,
+one session a try in `flow/held_route.tcl`), and since 20b1c08 checks the routed nets' patches against
+the held wires after each try (`flow/held_check.tcl`). No level selects it, so neither the build nor
+CI runs it. It ran on the slice at 5b0046a (run slice O: the router counted 0 markers, `signoff` found
+19) and at 20b1c08 (trial slice O-check: 1 marker by the stage's count after five tries, 5 by
+`signoff`), `runs/slice-O.rst`. The first round of both levels took it before: the slice's at
+5b0046a, the top's from 64a20ea to 80183d2, where it never ran on the top.
 
 `ECO_ROUTE=incremental` in `flow/eco.tcl` takes off only the wires of nets that changed and routes
 those in the routed block while the other nets keep regular wires, which the router rips up about
