@@ -569,9 +569,9 @@ placed core.
      - 98, 25, 21, 8 and 2 nets routed; 3,659 s
    * - top 31
      - opl_top, 6a208a7 RTL, on run slice P's views; flow of 80183d2 from the power grid (synthesis and floorplan of this machine's first try on run slice O's views, the same floorplan), eight threads
-     - global route running at the landing of the next commit; not routed
-     - -3.5 (placement); -103.4 (tree, before repair)
-     - -16.6 (placement)
+     - tree; global route running when this row was written; not routed
+     - -3.5 (placement); -46.6 (tree)
+     - -16.6 (placement); -20,967.5 (tree)
      - n/a
      - n/a
      - n/a

@@ -24,9 +24,9 @@ The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff` command
 - **Top of the current RTL.** The top's RTL changed at 6a208a7 (the reload after a core reset, see
   "RTL freeze"). No top of that RTL has a finished layout. Run top 31 builds it on run slice P's views
   on this machine (synthesis, then the power grid on, since 80183d2 made every stage after the
-  floorplan hash the slice's views). At this commit it stands in its global route, with run top 30's
-  figures at placement (-3.5 ps) and at the tree's build (-103.4 ps before repair); run top 30 reached
-  setup -13.6 ps and hold +12.0 ps at the global route with no overflow. The detailed route (three
+  floorplan hash the slice's views). When this README was written it stood in its global route, with
+  run top 30's figures at placement (-3.5 ps) and after the tree (-46.6 ps, TNS -20,967.5 ps); run top
+  30 reached setup -13.6 ps and hold +12.0 ps at the global route with no overflow. The detailed route (three
   passes, about three hours on fourteen threads), the first ECO round (a full route again from the
   guides, see "ECO stages"), the later rounds, the final stage, the hand-off views with the func and
   shift SDCs, the whole `signoff` run and the own checks have not run on this RTL.
@@ -257,6 +257,6 @@ exactly only at a fixed count: `NUM_THREADS` (placement and before, 8), `opl_sli
 `opl_top_ROUTE_THREADS` for the detailed route and the ECO round that routes (12 and 14, each run
 alone). Run one make at a time per build folder.
 
-CI (`.ci/run`, which calls `make test`) passed on a clean clone of d2916b1 (the commits after it
-change comments, the README and the records only) with an empty HOME: 14 passed, 0 failed, in 14 min
-0 s, beside two slice trials.
+CI (`.ci/run`, which calls `make test`) passed on a clean clone of 6ad51ae (the commit after it
+changes the README and the run table only) with an empty HOME: 14 passed, 0 failed, in 11 min 51 s,
+beside run top 31's tree stage.
